@@ -92,3 +92,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_desc_per_clk"
 min = 0.6
+
+# Outline at RTL freeze: 4:3, long side east-west, cells and macros filling 52% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 63722
