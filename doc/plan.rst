@@ -303,10 +303,17 @@ mean arrival.
 Floorplan
 ---------
 
-The die is a 4:3 rectangle, long side east-west, sized so that cells and macros fill 52% of the
-core at the first floorplan. The macros take 26,217 um2 (16 x 1,404 + 4 x 702 + 4 x 234) and the
-cells of the first two-bank synthesis 5,526 um2, which gives a core of 285.4 x 213.8 um and a die
-of 291.3 x 218.2 um (run record of the first placement).
+The die is a 4:3 rectangle, long side east-west. Its size was fixed once, at RTL freeze, from
+the frozen netlist: the macros take 26,217.0 um2 (16 x 1,404 + 4 x 702 + 4 x 234) and the cells
+5,612.4 um2, 31,829.4 um2 in all. At 52% utilization that asks for a core of 61,210 um2. At 4:3
+its height would be 214.3 um, which we round to 99 steps of 2.16 um (8 rows, so the north band's
+macro pins land on M4 tracks), giving 213.84 um. The width is what remains of the area, 286.25
+um, rounded to 5,301 sites of 0.054 um, giving 286.254 um. The core is therefore 286.254 x
+213.840 um at 52.00%, and with margins of 54 sites and 8 rows on each side the die is 292.086 x
+218.160 um (63,722 um2). These numbers stand in the layout settings. The outline, the pin
+positions and the feed points are what the chip floorplan uses, so they stay fixed. The
+floorplan stops if the netlist's cells and macros need more than 53% of this core, and the
+floorplan check holds the die and core to these numbers.
 
 ::
 

@@ -24,13 +24,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core and die
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {round($core_height / $core_height_step) * $core_height_step}]
-# The width takes up the height's rounding, so the aspect moves by under
-# 0.5% and the utilization stays as set.
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# Core and die, fixed at RTL freeze (settings)
+if {abs($core_height / $core_height_step - round($core_height / $core_height_step)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "core $core_width x $core_height um is not a whole number of sites and row pairs"
+}
+set core_area [expr {$core_width * $core_height}]
+set fixed_utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "netlist cells %.1f um2, macros %.1f um2: %.2f%% of the fixed core" \
+  $cell_area $macro_area [expr {100 * $fixed_utilization}]]
+if {$fixed_utilization > $core_utilization_max} {
+  error [format "the netlist no longer fits the fixed core: cells and macros take %.2f%% of %.1f um2, over %.0f%%" \
+    [expr {100 * $fixed_utilization}] $core_area [expr {100 * $core_utilization_max}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set x0 $core_margin_x

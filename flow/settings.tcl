@@ -33,17 +33,21 @@ foreach cell $macro_cells {
 set timing_corner SS
 
 # Floorplan
-# The core is sized so that the netlist's cells and the macros fill
-# core_utilization of it, at 4:3 with the long side east-west. With 26,217 um2
-# of macros and 5,526 um2 of cells (37,302 cells) that is 61,045 um2, or
-# 285.4 x 213.8 um.
+# The outline is fixed at RTL freeze (plan, Floorplan): the frozen netlist's
+# 5,612.4 um2 of cells and 26,217.0 um2 of macros at 52% utilization and 4:3
+# give a core of 99 x 2.16 um by 5,301 sites, 286.254 x 213.840 um, and a die
+# of 292.086 x 218.160 um. The floorplan stops if the netlist no longer fits
+# the core at the plan's utilization.
+set core_width 286.254
+set core_height 213.840
 set core_utilization 0.52
+set core_utilization_max 0.53
 set core_aspect [expr {4.0 / 3.0}]
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
-# Core height is kept to a multiple of 2.16 um (8 rows, 45 M4 tracks), so the
-# north band's macro pins land on M4 tracks when the macros touch the top edge.
+# Core height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so the north
+# band's macro pins land on M4 tracks when the macros touch the top edge.
 set core_height_step 2.160
 # Die margins of 54 sites and 8 rows keep the die at 4:3 as well.
 set core_margin_x 2.916

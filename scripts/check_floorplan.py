@@ -190,6 +190,16 @@ def check_floorplan(checks, settings, floorplan, sizes):
     utilization = (cells + macros) / core_area
     checks.expect(abs(utilization - target) <= 0.01,
                   f"utilization at the floorplan is {utilization:.2%}, not {target:.0%} +-1")
+    # The outline fixed at RTL freeze: the core's size and the die's margins
+    width = setting(settings, "core_width", float)
+    height = setting(settings, "core_height", float)
+    margin_x = setting(settings, "core_margin_x", float)
+    margin_y = setting(settings, "core_margin_y", float)
+    fixed_core = (margin_x, margin_y, margin_x + width, margin_y + height)
+    fixed_die = (0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y)
+    for label, box, fixed in (("core", core, fixed_core), ("die", die, fixed_die)):
+        checks.expect(all(abs(a - b) < 0.0005 for a, b in zip(box, fixed)),
+                      f"{label} is {box}, not the fixed outline {fixed}")
     aspect = setting(settings, "core_aspect", float)
     for label, box in (("die", die), ("core", core)):
         ratio = (box[2] - box[0]) / (box[3] - box[1])

@@ -1,20 +1,41 @@
 #!/bin/bash
-# Case of scripts/check_floorplan.py: a layout of the flow with one bank macro turned to S
+# Cases of scripts/check_floorplan.py: a layout of the flow with one bank macro turned to S,
+# and the same layout against settings whose fixed core is one site narrower
 set -u
 cd "$(dirname "$0")/../../.."
 out=${1:-build/floorplan_cases}
 cases=tests/cases/floorplan_rotated_macro
 mkdir -p "$out"
+passed=0
+failed=0
 
 python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $cases/floorplan.def.gz \
   --placed $cases/placed.def.gz --chains $cases/scan_chains.json.gz >"$out/rotated.log" 2>&1
 got=$?
 if [ "$got" -eq 1 ] && diff -q $cases/expected.txt "$out/rotated.log" >/dev/null; then
-  echo "ok   exit 1 with the expected report"
-  echo "1 passed, 0 failed"
-  exit 0
+  echo "ok   rotated macro: exit 1 with the expected report"
+  passed=$((passed + 1))
+else
+  echo "FAIL rotated macro: exit $got (expected 1), report against expected.txt:"
+  diff $cases/expected.txt "$out/rotated.log" | sed 's/^/     /'
+  failed=$((failed + 1))
 fi
-echo "FAIL exit $got (expected 1), report against expected.txt:"
-diff $cases/expected.txt "$out/rotated.log" | sed 's/^/     /'
-echo "0 passed, 1 failed"
-exit 1
+
+# The outline moved: the settings' core is one site narrower than the layout's
+awk '$1 == "set" && $2 == "core_width" {printf "set core_width %.3f\n", $3 - 0.054; next} {print}' \
+  flow/settings.tcl >"$out/narrow_settings.tcl"
+python3 scripts/check_floorplan.py --settings "$out/narrow_settings.tcl" --floorplan $cases/floorplan.def.gz \
+  --placed $cases/placed.def.gz --chains $cases/scan_chains.json.gz >"$out/narrow.log" 2>&1
+got=$?
+if [ "$got" -eq 1 ] && grep -q "^FAIL: core is .*, not the fixed outline" "$out/narrow.log" \
+    && grep -q "^FAIL: die is .*, not the fixed outline" "$out/narrow.log"; then
+  echo "ok   moved outline: exit 1, core and die not the fixed outline"
+  passed=$((passed + 1))
+else
+  echo "FAIL moved outline: exit $got (expected 1 with core and die findings):"
+  sed 's/^/     /' "$out/narrow.log" | head -5
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
