@@ -18,14 +18,14 @@ SHIFT_SDC := constraints/ffe_shift.sdc
 ROUTE_THREADS := 8
 LAYOUT_THREADS := 4
 SUM_DIR := $(BUILD)/sums
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_chains.tcl
 LAYOUT_VIEWS := $(STACK_LEF) $(STACK_DIR)/make_tracks_m7.tcl $(STACK_DIR)/setRC_m7.tcl $(MACRO_VIEWS)
 PNR_ENV := BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(SYNTH_DIR)/ffe.v) \
   TECH_LEF=$(abspath $(STACK_LEF)) STACK_DIR=$(abspath $(STACK_DIR)) \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) SDC_FILE=$(abspath $(FUNC_SDC))
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: all ci test model bench early check-floorplan check-tests place route gds check-layout handoff picture signoff clean FORCE
+.PHONY: all ci test model bench early check-floorplan check-tests place route gds check-layout hold-report handoff picture signoff clean FORCE
 
 all: place
 
@@ -69,10 +69,11 @@ $(eval $(call stage_rule,place_detail,scan_stitch))
 $(eval $(call stage_rule,cts,place_detail,$(LAYOUT_THREADS)))
 $(eval $(call stage_rule,route_global,cts,$(LAYOUT_THREADS)))
 $(eval $(call stage_rule,route_detail,route_global,$(ROUTE_THREADS)))
+$(eval $(call stage_rule,route_eco,route_detail,$(ROUTE_THREADS)))
 
 # Fill and the final views: layout, netlist and report
-$(eval $(call inputs,finish,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/route_detail.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
-$(SUM_DIR)/finish.sum: $(PNR_DIR)/route_detail.odb
+$(eval $(call inputs,finish,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/route_eco.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(SUM_DIR)/finish.sum: $(PNR_DIR)/route_eco.odb
 $(FINAL_DIR)/ffe.odb: $(SUM_DIR)/finish.sum
 	@mkdir -p $(FINAL_DIR)
 	$(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
@@ -97,8 +98,8 @@ place: $(PNR_DIR)/place_detail.odb
 	$(PNR_ENV) THREADS=$(THREADS) $(PNR_CMD) flow/report_timing.tcl > $(PNR_DIR)/report_timing.log 2>&1 || { tail -30 $(PNR_DIR)/report_timing.log; exit 1; }
 	@grep -h "^worst_slack\|^tns\|^path" $(PNR_DIR)/report_timing.rpt
 
-route: $(PNR_DIR)/route_detail.odb
-	@cat $(PNR_DIR)/route_global.rpt $(PNR_DIR)/route_detail.rpt
+route: $(PNR_DIR)/route_eco.odb
+	@cat $(PNR_DIR)/route_global.rpt $(PNR_DIR)/route_detail.rpt $(PNR_DIR)/route_eco.rpt
 
 gds: $(FINAL_DIR)/ffe.gds
 	@cat $(PNR_DIR)/finish.rpt
@@ -114,6 +115,21 @@ check-layout: $(FINAL_DIR)/ffe.odb
 	done; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL_DIR)/ffe.def || status=1; \
 	exit $$status
+
+# Hold delay cells of the final layout by endpoint class, mode and corner, and the
+# worst endpoints of each mode
+HOLD_DIR := $(BUILD)/hold
+HOLD_MARGIN := $(shell awk '$$1 == "set" && $$2 == "hold_margin" {print $$3}' flow/settings.tcl)
+hold-report: $(FINAL_DIR)/ffe.odb
+	@mkdir -p $(HOLD_DIR)
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) LAYOUT=$(abspath $(FINAL_DIR))/ffe.odb HOLD_DIR=$(abspath $(HOLD_DIR)) \
+	    SDC_FILE=$(abspath .)/$$sdc $(PNR_CMD) scripts/hold_paths.tcl > $(HOLD_DIR)/$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -20 $(HOLD_DIR)/$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_breakdown.py $(HOLD_DIR) --hold-margin $(HOLD_MARGIN) --json $(HOLD_DIR)/breakdown.json \
+	  > $(HOLD_DIR)/breakdown.txt; status=$$?; cat $(HOLD_DIR)/breakdown.txt; exit $$status
+	@cat $(HOLD_DIR)/func_worst.txt $(HOLD_DIR)/shift_worst.txt
 
 # Hand-off views on the reduced stack: GDS, netlist, LEF abstract, Liberty per corner,
 # parasitics, the constraints of each mode, and the stack set-up script
@@ -140,7 +156,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL_DIR)/ffe.v CHAINS=$(PNR_DIR)/scan_chains.json || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL_DIR)/ffe.v CHAINS=$(PNR_DIR)/scan_chains_cts.json || status=1; \
 	$(MAKE) --no-print-directory control-x NETLIST=$(FINAL_DIR)/ffe.v || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \

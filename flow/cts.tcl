@@ -1,6 +1,7 @@
 # Clock tree and timing repair at both corners
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 load_stage place_detail
 read_libraries $timing_corners
@@ -149,6 +150,161 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # The gates keep the sizes that the tree gave them
 set_dont_use $clock_gate_cells
 
+# Scan re-stitch by clock leaf
+# The chains were stitched by place after global placement, before the gate
+# copies and the tree: most neighbours then sat on different leaves, and the
+# spread of the two clock arrivals plus the derate on the uncommon part of
+# their paths cost one to three delay cells a link (4,135 cells in all). Each
+# chain keeps its flops and its ends' buffers; its flops are regrouped by the
+# net at their clock pin, the groups taken in the chain's U order and each
+# group's flops from the nearest to the last one placed.
+proc chain_order {index} {
+  global chain_buffers
+  set block [ord::get_db_block]
+  set in_buffer [$block findInst "scan_in_buffer_$index"]
+  set out_buffer [$block findInst "scan_out_buffer_$index"]
+  if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
+    error "chain $index has no port buffers"
+  }
+  set net [[$in_buffer findITerm Y] getNet]
+  set order {}
+  while {1} {
+    # The next scan input on this net, through any buffers or inverter pairs
+    # that repair put in; functional loads share them
+    set found {}
+    set nets [list [list $net 0 0]]
+    while {[llength $nets] > 0} {
+      lassign [lindex $nets 0] current parity depth
+      set nets [lrange $nets 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {$inst eq $out_buffer} {
+          if {$parity == 0} {
+            lappend found end
+          }
+        } elseif {[string match SDFH* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
+          if {$parity == 0} {
+            lappend found $inst
+          }
+        } elseif {$depth < 4 && [regexp {^(BUF|HB|INV)} $cell] && ![string match scan_*_buffer_* [$inst getName]]} {
+          lappend chain_buffers [$inst getName]
+          set next_parity [expr {[string match INV* $cell] ? 1 - $parity : $parity}]
+          lappend nets [list [[$inst findITerm Y] getNet] $next_parity [expr {$depth + 1}]]
+        }
+      }
+    }
+    if {[llength $found] != 1} {
+      error "chain $index: [llength $found] scan inputs after [llength $order] flops"
+    }
+    if {$found eq "end"} {
+      return $order
+    }
+    lappend order $found
+    if {[llength $order] > 100000} {
+      error "chain $index does not end"
+    }
+    set net [[$found findITerm QN] getNet]
+  }
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc leaf_order {order start} {
+  # Groups by the net at the clock pin, in the order of first appearance
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  # The groups' centres in the chain's U order: the west half of the
+  # groups runs north, the east half back south
+  set points {}
+  dict for {name insts} $groups {
+    set xs [lmap inst $insts {lindex [center $inst] 0}]
+    set ys [lmap inst $insts {lindex [center $inst] 1}]
+    lappend points [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $name]
+  }
+  set points [lsort -real -index 0 $points]
+  set half [expr {[llength $points] / 2}]
+  set west [lsort -real -index 1 [lrange $points 0 [expr {$half - 1}]]]
+  set east [lsort -real -decreasing -index 1 [lrange $points $half end]]
+  set new_order {}
+  set here $start
+  foreach point [concat $west $east] {
+    set left [dict get $groups [lindex $point 2]]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach inst $left {
+        set d [distance $here [center $inst]]
+        if {$d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend new_order $inst
+      set here [center $inst]
+    }
+  }
+  return $new_order
+}
+
+set chain_buffers {}
+set chains {}
+set links_before 0
+set links_after 0
+for {set index 0} {$index <= $scan_chain_pclk_index} {incr index} {
+  set order [chain_order $index]
+  set clock [expr {$index == $scan_chain_pclk_index ? "pclk" : "clk"}]
+  set start [center [$block findInst "scan_in_buffer_$index"]]
+  set new_order [keep_sync_inside [leaf_order $order $start]]
+  if {[llength $new_order] != [llength $order]} {
+    error "chain $index: the re-stitch lost flops"
+  }
+  foreach list [list $order $new_order] counter {links_before links_after} {
+    for {set i 1} {$i < [llength $list]} {incr i} {
+      if {[[[[lindex $list [expr {$i - 1}]] findITerm CLK] getNet] getName] ne [[[[lindex $list $i] findITerm CLK] getNet] getName]} {
+        incr $counter
+      }
+    }
+  }
+  # Wiring in the new order
+  set previous [[[$block findInst "scan_in_buffer_$index"] findITerm Y] getNet]
+  foreach inst $new_order {
+    set iterm [$inst findITerm SI]
+    $iterm disconnect
+    $iterm connect $previous
+    set previous [output_net $inst]
+  }
+  # The port buffers are dont_touch against repair
+  set out_buffer [$block findInst "scan_out_buffer_$index"]
+  $out_buffer setDoNotTouch 0
+  set out_pin [$out_buffer findITerm A]
+  $out_pin disconnect
+  $out_pin connect $previous
+  $out_buffer setDoNotTouch 1
+  lappend chains [list $index $clock $new_order]
+}
+set restitch_removed 0
+foreach name [lsort -unique $chain_buffers] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    incr restitch_removed [remove_if_dead $inst]
+  }
+}
+set chain_lines [write_chain_record $chains [file join $build_dir scan_chains_cts.json]]
+puts "scan re-stitch: links across leaves $links_before before, $links_after after; $restitch_removed buffers removed"
+
 # Clock wires: minimum width, double spacing
 # The widths between the minimum and the next legal one break the deck on
 # M5 to M7, so a wider rule is not an option.
@@ -177,15 +333,146 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Timing repair
-# Hold repair may use the kit's delay cells, which the platform's list bars
-# with the other fractional drives.
-unset_dont_use $hold_cells
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Macro clocks ahead of their registers
+# The SRAMs hold their inputs 55 ps after the clock (the view's 50 ps and
+# the 10% check derate), and their gate copies put them as late as their
+# registers: hold repair then took 1,250 delay cells at the macro inputs.
+# Each macro gate gets a tap buffer of its own on a net higher in the tree,
+# placed beside the tree's buffer there, as high as keeps the spread of all
+# clock pins within macro_clock_spread at the slow corner. Moving the gates
+# onto those nets outright loaded them with the long wires to the macros and
+# made the registers below them 12 ps later. The read paths out of the macros
+# gain as much as the inputs; the paths into them have some 170 ps of setup
+# slack to give.
+proc late_clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $late]} {
+    return ""
+  }
+  return $late
+}
+proc clk_arrival {pin scene} {
+  set late [late_clock_arrival $pin $scene]
+  if {$late eq ""} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+proc register_clock_latest {scene} {
+  set latest -Inf
+  set seen [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set name [string map {\\ ""} "[$inst getName]/CLK"]
+    # Registers of pclk have no clk arrival
+    set late [late_clock_arrival [get_pins $name] $scene]
+    if {$late ne ""} {
+      set latest [expr {max($latest, $late)}]
+    }
+  }
+  return $latest
+}
+proc macro_clock_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  error "clock gate [$gate getName] drives no macro"
+}
+set lift_scene [string tolower [lindex $timing_corners 0]]
+set latest_register [register_clock_latest $lift_scene]
+set macro_floor [expr {$latest_register - $macro_clock_spread}]
+set tap_master [$db findMaster $macro_tap_buffer]
 
-# Hold cells on heavy loads, and loads moved behind them, can break slew and
-# load limits.
+# Drivers above a gate's clock pin, nearest first, as long as they are buffers
+proc clock_drivers {gate levels} {
+  set drivers {}
+  set net [[$gate findITerm CLK] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend drivers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $drivers
+}
+
+# A tap buffer beside the driver at the given level takes its input net and
+# drives the gate alone. Returns the buffer.
+proc tap_gate {gate driver} {
+  global tap_master
+  set block [ord::get_db_block]
+  set name "[$gate getName]_tap"
+  set buffer [odb::dbInst_create $block $tap_master $name]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc untap_gate {gate buffer leaf} {
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $leaf
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# The highest tap that keeps the macro clock above the floor
+set tapped 0
+set tap_lines {}
+foreach gate $macro_gates {
+  set leaf [[$gate findITerm CLK] getNet]
+  set before [clk_arrival [macro_clock_pin $gate] $lift_scene]
+  set drivers [clock_drivers $gate $macro_tap_levels]
+  set chosen ""
+  for {set level [llength $drivers]} {$level >= 1} {incr level -1} {
+    set buffer [tap_gate $gate [lindex $drivers [expr {$level - 1}]]]
+    estimate_parasitics -placement
+    set after [clk_arrival [macro_clock_pin $gate] $lift_scene]
+    if {$after >= $macro_floor && $after < $before} {
+      set chosen $level
+      break
+    }
+    untap_gate $gate $buffer $leaf
+  }
+  if {$chosen eq ""} {
+    estimate_parasitics -placement
+    continue
+  }
+  incr tapped
+  puts [format "macro clock tap: %s level %d, %.1f to %.1f ps" [$gate getName] $chosen $before $after]
+}
+estimate_parasitics -placement
+set kept $tapped
+puts [format "macro clocks: latest register %.1f ps, floor %.1f ps, %d of %d gates tapped higher" \
+  $latest_register $macro_floor $tapped [llength $macro_gates]]
+
+# Setup repair; hold waits for the global routes
+repair_timing -setup -setup_margin $setup_margin
+
 repair_limits -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement -verbose
@@ -195,7 +482,12 @@ estimate_parasitics -placement
 write_report cts [concat [cell_lines] [list \
   "clock_gate_copies $gate_copies" \
   "macro_clock_gates [llength $macro_gates]" \
-  "largest_se_fanout [check_scan_enable_fanout]"] \
+  "largest_se_fanout [check_scan_enable_fanout]" \
+  "scan_links_across_leaves_before $links_before" \
+  "scan_links_across_leaves_after $links_after" \
+  "scan_restitch_buffers_removed $restitch_removed" \
+  "macro_gates_tapped $kept" \
+  [format "macro_clock_floor_ps %.1f" $macro_floor]] \
   [corner_timing_lines]]
 
 save_stage cts

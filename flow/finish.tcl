@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route_detail
+load_stage route_eco
 read_libraries $limit_corners
 set_stack_rc
 set block [ord::get_db_block]
@@ -28,7 +28,7 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 # Router violations and core use
 set violations 0
-set file [open [stage_file route_detail drc]]
+set file [open [stage_file route_eco drc]]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 set used 0.0

@@ -8,7 +8,6 @@ set_stack_rc
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # First estimate before the constraints, as in the tree stage
 estimate_parasitics -placement
@@ -23,15 +22,14 @@ global_route -congestion_report_file $congestion_file -verbose
 # Repair on the routes
 # Only the nets that the repair and legalization touch are routed again; a
 # full second route moved the gather wires and lost 110 ps on one of them.
+# Hold waits for the routed layout (route_eco): the estimates on the global
+# routes put a 64 ps gate delay where extraction finds 20, and hold repair on
+# them put in some 430 cells on register paths that the routed design did
+# not need.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Slew and load repair resizes cells after the hold cells went in, so hold is
-# repaired once more after it: the FF hold slack read -6.3 ps without that.
 repair_limits -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file

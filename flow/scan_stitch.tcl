@@ -1,6 +1,7 @@
 # Scan stitch by location
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 load_stage place_global
 read_libraries
@@ -63,15 +64,6 @@ if {[llength $unknown] > 0} {
   error "scan flops on no known clock: [lrange $unknown 0 9] ([llength $unknown] in all)"
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc is_sync {inst} {
-  global sync_pattern
-  return [regexp $sync_pattern [$inst getName]]
-}
-
 # Order within a chain
 # A chain's flops are split at their median x: the west half runs north, the
 # east half back south, so both ends sit near the south edge and its pins.
@@ -87,29 +79,6 @@ proc u_order {insts} {
   set order {}
   foreach point [concat $west $east] {
     lappend order [lindex $point 2]
-  }
-  return $order
-}
-
-# A synchronizer flop must not end a chain: the first non-synchronizer flop
-# from that end takes its place.
-proc keep_sync_inside {order} {
-  set last [expr {[llength $order] - 1}]
-  foreach {end step} [list 0 1 $last -1] {
-    if {![is_sync [lindex $order $end]]} {
-      continue
-    }
-    for {set index [expr {$end + $step}]} {$index >= 0 && $index <= $last} {incr index $step} {
-      if {![is_sync [lindex $order $index]]} {
-        set swap [lindex $order $index]
-        lset order $index [lindex $order $end]
-        lset order $end $swap
-        break
-      }
-    }
-    if {[is_sync [lindex $order $end]]} {
-      error "chain has only synchronizer flops"
-    }
   }
   return $order
 }
@@ -136,57 +105,6 @@ for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
 lappend chains [list $scan_chain_pclk_index pclk [keep_sync_inside [u_order [dict get $domains pclk]]]]
 
 # Wiring
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
-    $iterm connect $net
-  }
-  return $net
-}
-# A tie, buffer or inverter left driving nothing is removed, and so in turn
-# is the cell that fed it.
-proc remove_if_dead {inst} {
-  if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        return 0
-      }
-    } else {
-      lappend inputs $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  set removed 1
-  foreach net $inputs {
-    if {[llength [$net getBTerms]] > 0} {
-      continue
-    }
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0 && $driver ne ""} {
-      incr removed [remove_if_dead $driver]
-    }
-  }
-  return $removed
-}
-
 # A port buffer at each end of a chain, beside its pin
 set buffer_master [$db findMaster $scan_out_buffer]
 proc place_by_pin {inst bterm} {
@@ -254,34 +172,8 @@ repair_limits
 set enable_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
 set largest [check_scan_enable_fanout]
 
-# Instance names as the netlist spells them, without the escapes of odb
-proc plain_name {inst} {
-  return [string map {"\\" ""} [$inst getName]]
-}
-
 # Chain record for the shift simulation
-# Each SDFH inverts (QN), so a chain of odd length gives scan_out the
-# complement of the bit that entered at scan_in.
-set file [open [file join $build_dir scan_chains.json] w]
-puts $file "\{\n  \"chains\": \["
-set records {}
-set lines {}
-foreach entry $chains {
-  lassign $entry index clock order
-  set length [llength $order]
-  set inverting [expr {$length % 2 == 1 ? "true" : "false"}]
-  set names {}
-  foreach inst $order {
-    lappend names "\"[plain_name $inst]\""
-  }
-  lappend records [format "    \{\"index\": %d, \"clock\": \"%s\", \"scan_in\": \"scan_in\[%d\]\", \"scan_out\": \"scan_out\[%d\]\", \"length\": %d, \"inversions\": %d, \"out_inverted\": %s, \"cells\": \[%s\]\}" \
-    $index $clock $index $index $length $length $inverting [join $names ", "]]
-  lappend lines "chain $index $clock length $length out_inverted $inverting first [plain_name [lindex $order 0]] last [plain_name [lindex $order end]]"
-}
-puts $file [join $records ",\n"]
-puts $file "  \]\n\}"
-close $file
-
+set lines [write_chain_record $chains [file join $build_dir scan_chains.json]]
 lappend lines "scan_en_loads_at_port $enable_loads"
 lappend lines "largest_se_fanout $largest"
 lappend lines "netlist_cells_removed $removed_cells"

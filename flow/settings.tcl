@@ -179,10 +179,19 @@ set clock_gate_cells {ICGx*_ASAP7_75t_R}
 # lies far ahead of the registers. In SLVT the spread of clock arrivals,
 # gates included, fell from 116 to 108 ps at the slow corner.
 set macro_gate_cell ICGx8DC_ASAP7_75t_SL
+# A macro's clock may come up to this much before the latest register clock
+# at the slow corner, 8 ps inside the 80 ps skew limit for the routes to come
+set macro_clock_spread 64
+# A macro gate's tap buffer is placed at most this many levels of the tree
+# above the gate's own buffer
+set macro_tap_levels 2
+set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 # Setup slack kept in hand at the tree for the wires to come: with none, the
 # worst path lost 78 ps on global routes and missed by 36 ps.
 set setup_margin 30
-set hold_margin 15
+# Hold is repaired once, on the routed and extracted layout (route_eco),
+# with 6 ps in hand for the rerouted nets and the sign-off's own extraction
+set hold_margin 6
 set hold_cells {HB*_ASAP7_75t_*}
 # Slew and load repair after the tree keeps a tenth of each limit in hand
 # for the routes to come.
