@@ -25,7 +25,7 @@ PNR_ENV := BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(SYNTH_DIR)/ffe.v)
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) SDC_FILE=$(abspath $(FUNC_SDC))
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: all ci test model bench early check-floorplan check-tests place route gds check-layout hold-report handoff picture signoff clean FORCE
+.PHONY: all ci test model bench early check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
 
 all: place
 
@@ -134,6 +134,9 @@ hold-report: $(FINAL_DIR)/ffe.odb
 # Hand-off views on the reduced stack: GDS, netlist, LEF abstract, Liberty per corner,
 # parasitics, the constraints of each mode, and the stack set-up script
 HANDOFF_DIR := $(BUILD)/handoff
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_cts.json
+HANDOFF_VIEWS := ffe.gds ffe.v ffe.lef ffe.spef ffe_ss.lib ffe_tt.lib ffe_ff.lib ffe_func.sdc ffe_shift.sdc \
+  tech_m7.lef make_stack.py ffe_scan.txt
 HANDOFF_ENV = $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 handoff: $(FINAL_DIR)/ffe.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -146,7 +149,25 @@ handoff: $(FINAL_DIR)/ffe.gds
 	    || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
 	done
 	cp $(FINAL_DIR)/ffe.gds $(FINAL_DIR)/ffe.v $(STACK_LEF) scripts/make_stack.py $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	$(PYTHON) scripts/scan_description.py --chains $(SCAN_CHAINS) --sdc $(SHIFT_SDC) --out $(HANDOFF_DIR)/ffe_scan.txt
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) $(HANDOFF_VIEWS)
+	@cat $(HANDOFF_DIR)/MANIFEST.txt
+
+# The hand-off views as a user reads them: in a wrapper between flops, and with the
+# block's budgets, against the block's own boundary slacks on its layout
+TRIAL_DIR := $(BUILD)/try_views
+TRIAL_ENV = $(HANDOFF_ENV) BUILD_DIR=$(abspath $(TRIAL_DIR)) TRIAL_DIR=$(abspath $(TRIAL_DIR)) \
+  WRAPPER=$(abspath $(TRIAL_DIR))/ffe_wrapper.v
+try-views:
+	@mkdir -p $(TRIAL_DIR)
+	$(PYTHON) scripts/views_wrapper.py --lef $(HANDOFF_DIR)/ffe.lef --out $(TRIAL_DIR)/ffe_wrapper.v
+	for trial in wrapper budgets block block_view budgets_mean; do \
+	  for corner in SS FF; do \
+	    $(TRIAL_ENV) VIEW_TRIAL=$$trial VIEW_CORNER=$$corner $(PNR_CMD) scripts/try_views.tcl \
+	      > $(TRIAL_DIR)/$${trial}_$$corner.log 2>&1 || { tail -20 $(TRIAL_DIR)/$${trial}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/compare_views.py --dir $(TRIAL_DIR)
 
 # A whole build from synthesis to GDS, the project's own checks, the hand-off views and
 # the sign-off run. Every check runs even after one has failed; the target fails if any did.

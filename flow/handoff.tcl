@@ -24,6 +24,12 @@ if {$view_kind eq "timing"} {
   write_timing_model -library_name ffe_[string tolower $corner] -cell_name ffe \
     [file join $handoff_dir ffe_[string tolower $corner].lib]
   if {$corner eq $timing_corner} {
+    # The clock ports are marked as clocks in the abstract
+    foreach port {clk pclk} {
+      set bterm [[ord::get_db_block] findBTerm $port]
+      $bterm setSigType CLOCK
+      [$bterm getNet] setSigType CLOCK
+    }
     write_abstract_lef -bloat_occupied_layers [file join $handoff_dir ffe.lef]
     write_spef [file join $handoff_dir ffe.spef]
   }

@@ -1,0 +1,2 @@
+MACRO ffe
+END ffe

@@ -1,0 +1,2 @@
+library (ffe_ss) {
+}
