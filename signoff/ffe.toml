@@ -51,7 +51,7 @@ reason = "the interface ignores the byte-address bits below the word and the des
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan, the chains stitched by location after placement and re-stitched by clock leaf after the tree"
 
 [power]
 workload = "test=workload"
