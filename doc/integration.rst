@@ -1,71 +1,216 @@
 Integration notes
 =================
 
-The block is one engine. The chip places four of them, one per 400GbE port, each with its own
-flow table and classifier. This page lists what the chip needs from its side.
+The block is one feature engine. The chip places four of them, one per 400GbE port, each
+beside its flow table and classifier. This page is what the chip team works from: the outline,
+the pins, the clocks and budgets, resets, power, scan and the views that we hand off. Figures
+come from the sign-off of Release 1.0 (run records Release 1.0 and Hold by cause at the fixed
+outline) unless a line names another run.
 
-Clocks
-------
+Outline
+-------
 
-``clk`` (943 ps) enters at the west end of the south edge, at the southwest corner, and ``pclk``
-(10 ns) on the south edge. The two are asynchronous. The block's clock insertion delay on
-``clk`` is about 262 ps at SS (mean arrival at the registers; at most 299 ps) and 199 ps at FF
-at most (run record of the sign-off from a clean checkout). The chip's tree must balance the
-block's ``clk`` pin against the flow table's and the classifier's registers, since the port
-budgets count from the mean clock arrival at the block's port registers.
+The die is 292.086 x 218.160 um (63,722 um2), the core 286.254 x 213.840 um with its origin at
+(2.916, 2.160). The outline was fixed at RTL freeze from the frozen netlist's cell and macro
+area at 52% utilization and 4:3 (plan, Floorplan), and it does not move between builds. The
+block uses M1 to M7 only. Nothing is drawn above M7, so the chip owns M8 and M9 over the block.
 
-Resets
-------
-
-``rst_n`` and ``apb_presetn`` are synchronous, active low, and each at least 8 cycles of its own
-clock. The export stream has no framing bit, so a ``rst_n`` can cut a vector in the middle. The
-classifier must therefore share ``rst_n`` with the engine, so that both restart their beat count
-together. After ``rst_n`` the engine needs about 260 clocks before ``desc_ready`` can rise.
-``enable`` resets to 0, and software writes CTRL after each ``apb_presetn``.
+Bank 0's ten SRAMs form a band along the north edge and bank 1's along the south edge, each
+84 um tall. The four export-buffer register files are stacked at the south-east corner, up to
+114.4 um from the south edge. The logic sits in the band between.
 
 Pins
 ----
 
+Exact pin positions are in the LEF abstract. Every signal pin has a buffer beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Interface
+     - Edge, span from the core origin
+     - Layer
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - north, 136.0 to 156.0 um (gap in bank 0's band)
+     - M5
+   * - ``exp_valid``, ``exp_data``, ``exp_ready``
+     - east, from 114.4 um up to the north edge
+     - M4
+   * - ``pclk``, ``apb_*``, ``scan_*``
+     - south, 107.8 to 139.8 um (gap in bank 1's band)
+     - M5
+   * - ``clk``, ``rst_n``
+     - south, west end (within 14 um of the corner)
+     - M5
+
+Clocks
+------
+
+``clk`` (943 ps, 1.06 GHz) and ``pclk`` (10 ns) are asynchronous to each other. Inside the block
+``clk`` reaches its registers after this insertion delay from the pin, with the board-side
+driver of the constraints (a BUFx2) in front of the pin:
+
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Layer
-   * - ``desc_*``
-     - north
-     - M5
-   * - ``exp_*``
-     - east
-     - M4
-   * - ``apb_*``, ``pclk``, ``scan_*``
-     - south
-     - M5
-   * - ``clk``, ``rst_n``
-     - south, west end
-     - M5
+   * - Corner
+     - Mean (registers)
+     - Latest register
+     - Earliest sink (an SRAM)
+   * - SS
+     - 261.1 ps
+     - 301.3 ps
+     - 236.8 ps
+   * - FF
+     - 172.7 ps
+     - 200.6 ps
+     - 160.9 ps
+
+The SRAM clock pins are clocked up to 64 ps ahead of the latest register on purpose, to cover
+the SRAMs' 55 ps hold time; the spread of all clock pins stays within the 80 ps skew limit.
+For ``pclk`` the mean arrival is 98.1 ps at SS and 66.6 ps at FF. Mean arrivals are from
+``make try-views`` on the release build, the others from the project's clock check in the
+release sign-off.
+
+The chip's tree should deliver ``clk`` to this pin earlier than to the flow table's and the
+classifier's registers by the block's mean insertion, so that those registers and the block's
+port registers see the edge together. The port budgets below assume exactly that.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, as sign-off measures them.
+An input budget is the time after that edge by which the chip delivers the signal at the pin,
+and an output budget is the time that the block takes from that edge to its pin. Minimum
+delays are 0 ps on both sides, so the chip's registers must hold their outputs until its own
+hold margin is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Budget
+     - Clock
+   * - ``desc_valid``, ``desc_data`` in
+     - 425 ps
+     - ``clk``
+   * - ``desc_ready`` out
+     - 425 ps
+     - ``clk``
+   * - ``exp_ready`` in
+     - 470 ps
+     - ``clk``
+   * - ``exp_valid``, ``exp_data`` out
+     - 470 ps
+     - ``clk``
+   * - ``rst_n`` in
+     - 425 ps
+     - ``clk``
+   * - ``scan_en`` in
+     - 425 ps
+     - ``clk`` and ``pclk``
+   * - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - 425 ps, 470 ps
+     - ``clk``
+   * - ``apb_*`` in and out, ``scan_in[16]``, ``scan_out[16]``
+     - 4,000 ps
+     - ``pclk``
+
+The SDC of each mode is written from the committed constraints (``constraints/ffe_func.sdc``
+and ``ffe_shift.sdc``) by ``make handoff`` and carries every budget, the clocks, their
+uncertainty (setup 28 ps on ``clk``, 300 ps on ``pclk``, hold 8 ps) and the 5% derate. The
+constraints assume a BUFx2 driving each input and 5 fF on each output.
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` are synchronous and active low. Each is captured by two flops
+beside its pin, so neither needs a timed release from the chip. ``rst_n`` must last at least 8
+``clk`` cycles and ``apb_presetn`` at least 8 ``pclk`` cycles. After ``rst_n`` the engine clears
+its slot state (256 clocks) and takes one configuration transfer before ``desc_ready`` can rise.
+The export stream has no framing bit, so a ``rst_n`` can cut a vector in the middle: the
+classifier must share ``rst_n`` with the engine so that both restart their beat count together.
+``enable`` resets to 0, and software writes CTRL after each ``apb_presetn``. The rest is in the
+interface document (Resets).
 
 Power
 -----
 
-The block's grid and its signals share M1 to M7; nothing is drawn above M7. The chip feeds
-each rail at M7 points on a 30 um grid, with the VSS grid 15 um east of the VDD grid. The
-block's M7 straps run through those points. The static drop inside the block counts against the
-chip's total, so the chip's own share is what is left of 3% per rail.
+VDD and VSS are fed from M7. The block's M7 straps pass through the chip's feed points, which
+lie on a 30 um grid: VDD at x = 32.916 + 30 k um (k = 0 to 8) and VSS at x = 17.916 + 30 k um
+(k = 0 to 9), each at y = 2.160 + 30 j um (j = 0 to 7), in core coordinates plus the origin
+above. The static drop inside the block, fed at those points with the workload's power,
+was 2.27% (15.9 mV) on VDD and 1.60% (11.2 mV) on VSS in the release sign-off, of the 3% per
+rail that block and chip share. The chip's grid down to the feed points may therefore drop
+0.73% on VDD and 1.40% on VSS. The power at the workload was 90.7 mW at TT, 64.3 mW of it
+the SRAMs at their stated figures.
 
 Scan
 ----
 
-There are 16 chains on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``pclk``
-(``scan_in[16]`` to ``scan_out[16]``), shifted at 100 MHz with ``scan_en`` high. The scan flops
-have inverting outputs, so a chain may invert; the polarity of each chain is in the chain record
-that the layout writes. In functional mode each scan output follows the last flop of its chain,
-which has no reset, so most scan outputs stay unknown in a four-state simulation until that flop
-is written. Treat them as data, not as control.
+There are 17 chains: 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``, 600 or 601 flops) and
+one on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``, 77 flops), shifted at 100 MHz on both clocks
+with ``scan_en`` high. The scan flops have inverting outputs, so a chain of odd length gives
+the complement at its output. ``ffe_scan.txt`` in the hand-off lists each chain's ports, length
+and polarity. The chains are stitched by place and then by clock leaf, so the order of flops
+in a chain changes with the layout; the chain record of the build (``scan_chains_cts.json``)
+gives it. In functional mode a scan output follows the last flop of its chain, which has no
+reset, so it is unknown in a four-state simulation until that flop is written: treat the scan
+outputs as data, not as control.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the netlist, the LEF abstract and Liberty per corner on the
-reduced stack, the SPEF, the SDC of each mode, and the script that builds the reduced technology
-view from the installed kit.
+``make handoff`` rebuilds every view from the committed files and the installed kit, from
+synthesis on if the build folder is empty, and writes ``MANIFEST.txt`` with each view's size,
+SHA-256 and the commit it came from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - ``ffe.gds``
+     - layout with the kit's cells merged, M1 to M7; the SRAMs as the kit's empty views
+   * - ``ffe.v``
+     - netlist of the final layout, without taps and fillers
+   * - ``ffe.lef``
+     - abstract on the reduced stack (``clk`` and ``pclk`` marked as clocks)
+   * - ``ffe_ss.lib``, ``ffe_tt.lib``, ``ffe_ff.lib``
+     - timing views, each written in a session of its own corner, without the board-side driver
+   * - ``ffe.spef``
+     - parasitics of the one extraction corner that ASAP7 has
+   * - ``ffe_func.sdc``, ``ffe_shift.sdc``
+     - constraints of each mode, written from the committed ones
+   * - ``tech_m7.lef``, ``make_stack.py``
+     - reduced technology LEF, and the script that builds it from the installed kit
+   * - ``ffe_scan.txt``
+     - scan chains and the shift mode's settings
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of each view, and the commit
+
+We read the views back as a new user would (``make try-views``, run record Release
+1.0). Timed with the block's budgets counted from the mean clock arrival and the clock
+propagated, the views agree with the block's own extracted timing within +3 to +28 ps at SS
+setup, and within -7 to +26 ps at FF hold, the view being the more optimistic at the inputs.
+A timing view carries the clock tree as one arc, without the derate on the tree and the skew
+between port registers, so keep 30 ps of margin at the block's inputs when timing with the
+views, or time flat with ``ffe.v`` and ``ffe.spef``. With the budgets at an ideal clock edge,
+the views read up to 81 ps better than the block: the budgets only hold when counted from the
+mean arrival.
+
+Known limits
+------------
+
+* The SRAM views are typical only; paths through the SRAMs are timed with a 10% derate, and
+  their power and the IR drop rest on the specification's SRAM figures. These are estimates.
+* DRC is judged by the sign-off's kit deck on a sample of windows, and some rules that stock
+  blocks break are not judged. ASAP7 has no LVS deck: the GDS's metal is traced to the cells'
+  pins and no device is extracted.
+* The APB inputs keep hold at FF only with the board-side driver in front of them (12.7 ps
+  with it, -5.4 ps without, ``make try-views``). The chip must drive them from a cell at
+  least as slow as a BUFx2 or add its own delay.
+* Scan outputs are unknown in functional mode until the chains' last flops are written.

@@ -370,12 +370,18 @@ As built, the tree has these parts. One ICG per bank, on the assembler and on th
 read port drove a whole region, and its clock pin arrived 185 ps before its last register, so
 each gate is copied once for every 28 registers by place, and each copy takes its test enable
 from its registers' scan enable. Each SRAM clock pin gets a gate copy of its own beside it,
-before the tree is built, so the tree clocks the macros about 20 ps ahead of their registers;
-hanging the macro pins on the bank nets after the tree put them up to 170 ps late instead. The
-tree uses SLVT buffers and a double-spacing rule, except on the nets into macro pins, where a
-double-spaced wire took three tracks of a pin edge and overflowed. The sign-off from a clean
-checkout reads 262 ps of mean insertion and 26 ps of skew over the registers at SS, and 52 ps
-over registers and macro pins together; the hold repair added about 6,100 delay cells.
+before the tree is built. After the tree, each of these macro gates gets a buffer of its own
+up to two levels higher in the tree, placed beside the tree's buffer there, as high as keeps
+every clock pin within 64 ps of the latest register at SS. The SRAMs are then clocked 25 to 50
+ps ahead of the registers that feed them. The tree uses SLVT buffers and a double-spacing rule,
+except on the nets into macro pins, where a double-spaced wire took three tracks of a pin edge
+and overflowed.
+
+Hold is repaired once, on the routed and extracted layout, as an ECO: the delay cells are
+placed among the locked cells and only their nets are routed again, with 6 ps kept in hand.
+The scan chains, first stitched by place, are stitched again after the tree so that
+neighbours share a leaf net where they can (9,683 links, 732 of them across leaves). With
+these, hold repair needs 1,093 delay cells where it took 5,982 (run record of hold by cause).
 
 Power grid
 ----------

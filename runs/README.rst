@@ -63,3 +63,19 @@ are in the files named in the first column.
      - 0
      - 0
      - 7,473 (cells), 61,213 (core)
+   * - r06_hold_by_cause (fcd7c38)
+     - sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,163 (cells), 61,213 (core), 63,721 (die)
+   * - r07_release (release 1.0)
+     - sign-off --release
+     - +51.1
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,163 (cells), 61,213 (core), 63,721 (die)

@@ -7,57 +7,66 @@ the flow ends. The block is one flat level, `ffe`, on ASAP7 with the metal stack
 1.06 GHz (943 ps), with two bank pipelines and 24 SRAM macros. The chip carries four engines,
 one per 400GbE port.
 
-![Routed layout: bank 0's macros along the north edge, bank 1's along the south edge, the export buffer stack at the south-east corner](runs/routed.png)
+![Placed layout of Release 1.0: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, and the export buffer stack at the south-east corner with the export pins above it on the east edge](runs/placed.png)
 
-The specification is in `doc/` (the plan with floorplan and clocking, the interface, the design
-review and the integration notes), the run records in `runs/`.
+**Release 1.0.** The design signed off is that of commit fcd7c38: a whole sign-off from a clean
+checkout with an empty build folder (`make signoff`, record `runs/r06_hold_by_cause.rst`) ended
+in **SIGNOFF PASS**, and the release run is recorded in `runs/r07_release.rst`. Later commits
+change documents and run records only. The specification is in `doc/` (the plan with
+floorplan and clocking, the interface, the design review and the integration notes), the run
+records in `runs/`, the routed picture in `runs/routed.png`.
 
 ## Targets and results
 
-A whole sign-off run from a clean checkout of commit 477d8d0 (`make signoff`, record
-`runs/r05_release_signoff.rst`) ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable). All figures below are from that run; the
-same run on commit 6dececa, whose layout scripts are the same, gave the same figures.
+All figures are from the sign-off run of fcd7c38 unless the line says otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 943 ps | no negative slack | +59.5 ps (func), +395 ps (shift) | met |
-| hold at SS and FF | no negative slack | +28.6 ps (SS), +8.6 ps (FF) | met |
-| clk insertion delay, every sink, SS and FF | at most 350 ps | 298.9 ps (SS), 198.6 ps (FF) | met |
-| clk skew, registers and SRAM clock pins | at most 80 ps | 52.0 ps (SS), 33.8 ps (FF); sign-off over registers 26 ps | met |
-| SLVT share of instances | at most 28% | 4.5% | met |
-| static IR drop per rail | at most 3% | 2.26% (VDD, 15.9 mV), estimate on stated SRAM powers | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 943 ps | no negative slack | +51.1 ps (func), +421 ps (shift) | met |
+| hold at SS and FF, both modes | no negative slack | +27.4 ps (SS), +4.3 ps (FF) | met |
+| clk insertion delay, every sink, SS and FF | at most 350 ps | 301.3 ps (SS), 200.6 ps (FF), project's check | met |
+| clk skew, registers and SRAM clock pins | at most 80 ps | 64.5 ps (SS), 39.7 ps (FF), project's check; sign-off over registers 26.6 ps | met |
+| SLVT share of instances | at most 28% | 3.1% | met |
+| static IR drop per rail | at most 3% | 2.27% VDD (15.9 mV), 1.60% VSS; estimate on stated SRAM powers | met |
 | descriptor rate, 64-byte frames, uniform slots | at least 0.6 per clock | 0.888 | met |
 | end descriptor to first export beat | at most 8 clocks | 7 | met |
 | same-slot forward | 1 clock | a run on one slot is taken at one per clock | met |
 | geometry above M7 in the GDS | none | none | met |
 | port budgets (425 ps descriptors, 470 ps export, 4 ns APB) | as stated | in the constraints; sign-off sdc and slack pass | met |
-| utilization at the floorplan | 52% | 52.0% (55.5% after the tree and repair) | met |
-| placed cells | about 50,000 (estimate) | 50,999 | -- |
+| die area, outline fixed at RTL freeze | at most 63,722 um2 | 63,721.5 um2 (292.086 x 218.160 um) | met |
+| utilization at the floorplan | 52% | 52.0% (55.0% after the tree and repair) | met |
+| placed cells | about 50,000 (estimate) | 45,908, of them 1,093 hold delay cells | -- |
 
-Power at the workload is 90.5 mW, 64.3 mW of it the SRAMs at their stated figures.
+Power at the workload is 90.7 mW, 64.3 mW of it the SRAMs at their stated figures.
 
 ## What is closed and what is open
 
-Closed: the specification, the review table (the plan's review, a second reading, and the
-review of the two-bank change); the Python reference model and the Murphi models of the bank
-pipeline and the flow-end hand-off; the RTL at two banks, frozen at commit 8d97d49; the
-self-checking testbench (eleven runs, in the simulator and in Verilator), with coverage and
-mutants; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan (16 chains
-on clk, one on pclk), placement, clock tree, routing, GDS and the hand-off views; the project's
-own checks (clock insertion and skew, SLVT share, floorplan and scan, top layer, scan shift
-simulation, four-state control outputs); and the whole sign-off, which passes.
+Closed: the specification and the review table; the Python reference model and the Murphi
+models of the bank pipeline and the flow-end hand-off; the RTL at two banks, frozen at commit
+8d97d49; the self-checking testbench (eleven runs, in the simulator and in Verilator), with
+coverage and mutants; constraints for `func` and `shift`; synthesis, the fixed outline,
+floorplan, power grid, scan (16 chains on clk, one on pclk), placement, clock tree, routing,
+the hold ECO, GDS; the hand-off views with the scan description and their checksums, and a
+trial of the views against the block's own timing; the integration notes; the project's own
+checks (clock insertion and skew, SLVT share, floorplan and scan, top layer, scan shift
+simulation, four-state control outputs); and the whole sign-off, which passes. Hold is fixed
+at its causes: the chains are stitched again by clock leaf after the tree, the SRAM clocks are
+taken from higher in the tree, and hold is repaired once on the routed layout, which cut the
+delay cells from 5,982 to 1,093 (`runs/r06_hold_by_cause.rst`).
 
 Open, and the weaknesses known:
 
-* DRC is sampled: the kit's deck ran on 132 of the die's 660 windows, and markers in the 12
-  rules that stock ASAP7 blocks also break are not judged. ASAP7 has no LVS deck, so LVS traced
+* DRC is sampled: the kit's deck runs on a sample of the die's windows, and markers in the 12
+  rules that stock ASAP7 blocks also break are not judged. ASAP7 has no LVS deck, so LVS traces
   metal to the cells' pins.
 * SRAM timing rests on typical-only views derated by 10%, and power and IR on the stated SRAM
   powers: these figures are estimates.
-* Hold at FF has 8.6 ps to spare. About 6,100 of the placed cells are hold delay cells, most of
-  them on scan paths and behind port buffers; reordering the chains after the clock tree would
-  remove many of them and is not done.
+* Hold at FF has 4.3 ps to spare. 732 scan links still cross clock leaves, and ordering each
+  chain's groups by clock arrival is not done.
+* The timing views read up to 28 ps more setup slack and 26 ps more hold slack at the inputs
+  than the block's own timing, since a view carries the clock tree as one arc; the integration
+  notes ask for 30 ps of margin or flat timing. Without the constraints' board-side driver,
+  the APB inputs miss hold at FF by 5.4 ps.
 * Four mutants survive every bench run; each keeps a clock or a write enable on where no port
   can show it (listed in `tb/README.rst`).
 * In functional mode most scan outputs are unknown until their chain's last flop is written
@@ -79,8 +88,10 @@ about 7 minutes.
 
 `make signoff` rebuilds everything from synthesis to GDS, runs the project's own checks, writes
 the hand-off views (`make handoff`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC of
-each mode, the reduced technology LEF and its script) and runs the whole sign-off, in about 31
-minutes. `make model` runs the Murphi models (outside CI).
+each mode, the reduced technology LEF and its script, the scan description and `MANIFEST.txt`)
+and runs the whole sign-off, in about 26 minutes. `make hold-report` breaks the hold delay
+cells down by class, `make try-views` reads the hand-off views back as a user would, and
+`make model` runs the Murphi models (outside CI).
 
 ## Tools
 
