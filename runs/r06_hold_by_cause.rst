@@ -169,6 +169,10 @@ keeps within 64 ps of the registers; next we would move their drivers' clock lat
 leaf. The scan input from ``scan_in[1]`` rests on the 0 ps minimum input delay. The last is a
 link between two leaves, which the ordering of groups named above would remove.
 
+The floorplan's own stop was seen to fail once: with the limit set to 50% in a copy of the
+layout settings, it ended with "the netlist no longer fits the fixed core: cells and macros
+take 52.00% of 61212.6 um2, over 50%".
+
 Not run or not judged here: DRC on the sampled windows only (the sign-off's 12 stock rules
 unjudged, 58,171 markers in them), LVS without a device deck, and paths through the SRAMs on
 typical-only views.

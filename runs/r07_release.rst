@@ -9,7 +9,15 @@ Runs
 
 * ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of fcd7c38, empty build folder:
   SIGNOFF PASS, 27 passed (record of hold by cause, with the project's own checks).
-* ``signoff run signoff/ffe.toml --release`` on that build: see the verdict below.
+* ``signoff run signoff/ffe.toml --release`` on that build, from a checkout of db545df (the
+  documents of this release, with the renewed ``runs/signoff.csv``), in 24 minutes::
+
+     SIGNOFF PASS ffe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Here ``lock`` compared the locked limits and passed, and ``record`` found the run's figures
+  within 2% of ``runs/signoff.csv``. The figures are those of the record of hold by cause:
+  setup +51.1 ps at SS, hold +4.3 ps at FF, 45,908 placed cells, die 63,721.5 um2, IR 2.27%,
+  90.7 mW.
 
 Hand-off views
 --------------
