@@ -150,160 +150,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # The gates keep the sizes that the tree gave them
 set_dont_use $clock_gate_cells
 
-# Scan re-stitch by clock leaf
-# The chains were stitched by place after global placement, before the gate
-# copies and the tree: most neighbours then sat on different leaves, and the
-# spread of the two clock arrivals plus the derate on the uncommon part of
-# their paths cost one to three delay cells a link (4,135 cells in all). Each
-# chain keeps its flops and its ends' buffers; its flops are regrouped by the
-# net at their clock pin, the groups taken in the chain's U order and each
-# group's flops from the nearest to the last one placed.
-proc chain_order {index} {
-  global chain_buffers
-  set block [ord::get_db_block]
-  set in_buffer [$block findInst "scan_in_buffer_$index"]
-  set out_buffer [$block findInst "scan_out_buffer_$index"]
-  if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
-    error "chain $index has no port buffers"
-  }
-  set net [[$in_buffer findITerm Y] getNet]
-  set order {}
-  while {1} {
-    # The next scan input on this net, through any buffers or inverter pairs
-    # that repair put in; functional loads share them
-    set found {}
-    set nets [list [list $net 0 0]]
-    while {[llength $nets] > 0} {
-      lassign [lindex $nets 0] current parity depth
-      set nets [lrange $nets 1 end]
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        if {$inst eq $out_buffer} {
-          if {$parity == 0} {
-            lappend found end
-          }
-        } elseif {[string match SDFH* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
-          if {$parity == 0} {
-            lappend found $inst
-          }
-        } elseif {$depth < 4 && [regexp {^(BUF|HB|INV)} $cell] && ![string match scan_*_buffer_* [$inst getName]]} {
-          lappend chain_buffers [$inst getName]
-          set next_parity [expr {[string match INV* $cell] ? 1 - $parity : $parity}]
-          lappend nets [list [[$inst findITerm Y] getNet] $next_parity [expr {$depth + 1}]]
-        }
-      }
-    }
-    if {[llength $found] != 1} {
-      error "chain $index: [llength $found] scan inputs after [llength $order] flops"
-    }
-    if {$found eq "end"} {
-      return $order
-    }
-    lappend order $found
-    if {[llength $order] > 100000} {
-      error "chain $index does not end"
-    }
-    set net [[$found findITerm QN] getNet]
-  }
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc leaf_order {order start} {
-  # Groups by the net at the clock pin, in the order of first appearance
-  set groups [dict create]
-  foreach inst $order {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  # The groups' centres in the chain's U order: the west half of the
-  # groups runs north, the east half back south
-  set points {}
-  dict for {name insts} $groups {
-    set xs [lmap inst $insts {lindex [center $inst] 0}]
-    set ys [lmap inst $insts {lindex [center $inst] 1}]
-    lappend points [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $name]
-  }
-  set points [lsort -real -index 0 $points]
-  set half [expr {[llength $points] / 2}]
-  set west [lsort -real -index 1 [lrange $points 0 [expr {$half - 1}]]]
-  set east [lsort -real -decreasing -index 1 [lrange $points $half end]]
-  set new_order {}
-  set here $start
-  foreach point [concat $west $east] {
-    set left [dict get $groups [lindex $point 2]]
-    while {[llength $left] > 0} {
-      set best 0
-      set best_distance Inf
-      set index 0
-      foreach inst $left {
-        set d [distance $here [center $inst]]
-        if {$d < $best_distance} {
-          set best $index
-          set best_distance $d
-        }
-        incr index
-      }
-      set inst [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend new_order $inst
-      set here [center $inst]
-    }
-  }
-  return $new_order
-}
-
-set chain_buffers {}
-set chains {}
-set links_before 0
-set links_after 0
-for {set index 0} {$index <= $scan_chain_pclk_index} {incr index} {
-  set order [chain_order $index]
-  set clock [expr {$index == $scan_chain_pclk_index ? "pclk" : "clk"}]
-  set start [center [$block findInst "scan_in_buffer_$index"]]
-  set new_order [keep_sync_inside [leaf_order $order $start]]
-  if {[llength $new_order] != [llength $order]} {
-    error "chain $index: the re-stitch lost flops"
-  }
-  foreach list [list $order $new_order] counter {links_before links_after} {
-    for {set i 1} {$i < [llength $list]} {incr i} {
-      if {[[[[lindex $list [expr {$i - 1}]] findITerm CLK] getNet] getName] ne [[[[lindex $list $i] findITerm CLK] getNet] getName]} {
-        incr $counter
-      }
-    }
-  }
-  # Wiring in the new order
-  set previous [[[$block findInst "scan_in_buffer_$index"] findITerm Y] getNet]
-  foreach inst $new_order {
-    set iterm [$inst findITerm SI]
-    $iterm disconnect
-    $iterm connect $previous
-    set previous [output_net $inst]
-  }
-  # The port buffers are dont_touch against repair
-  set out_buffer [$block findInst "scan_out_buffer_$index"]
-  $out_buffer setDoNotTouch 0
-  set out_pin [$out_buffer findITerm A]
-  $out_pin disconnect
-  $out_pin connect $previous
-  $out_buffer setDoNotTouch 1
-  lappend chains [list $index $clock $new_order]
-}
-set restitch_removed 0
-foreach name [lsort -unique $chain_buffers] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    incr restitch_removed [remove_if_dead $inst]
-  }
-}
-set chain_lines [write_chain_record $chains [file join $build_dir scan_chains_cts.json]]
-puts "scan re-stitch: links across leaves $links_before before, $links_after after; $restitch_removed buffers removed"
 
 # Clock wires: minimum width, double spacing
 # The widths between the minimum and the next legal one break the deck on
@@ -469,6 +315,181 @@ estimate_parasitics -placement
 set kept $tapped
 puts [format "macro clocks: latest register %.1f ps, floor %.1f ps, %d of %d gates tapped higher" \
   $latest_register $macro_floor $tapped [llength $macro_gates]]
+
+# Scan re-stitch by clock leaf
+# The chains were stitched by place after global placement, before the gate
+# copies and the tree: most neighbours then sat on different leaves, and the
+# spread of the two clock arrivals plus the derate on the uncommon part of
+# their paths cost one to three delay cells a link (4,135 cells in all). Each
+# chain keeps its flops and its ends' buffers. Its flops are regrouped by the
+# net at their clock pin, the groups taken from the latest clock at FF to the
+# earliest, so that no link goes to a later clock (ties of 3 ps keep the
+# chain's U order), and each group's flops from the nearest to the last one
+# placed.
+proc rising_clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late] || ![string is double -strict $late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+set order_scene [string tolower [lindex $timing_corners end]]
+proc chain_order {index} {
+  global chain_buffers
+  set block [ord::get_db_block]
+  set in_buffer [$block findInst "scan_in_buffer_$index"]
+  set out_buffer [$block findInst "scan_out_buffer_$index"]
+  if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
+    error "chain $index has no port buffers"
+  }
+  set net [[$in_buffer findITerm Y] getNet]
+  set order {}
+  while {1} {
+    # The next scan input on this net, through any buffers or inverter pairs
+    # that repair put in; functional loads share them
+    set found {}
+    set nets [list [list $net 0 0]]
+    while {[llength $nets] > 0} {
+      lassign [lindex $nets 0] current parity depth
+      set nets [lrange $nets 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {$inst eq $out_buffer} {
+          if {$parity == 0} {
+            lappend found end
+          }
+        } elseif {[string match SDFH* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
+          if {$parity == 0} {
+            lappend found $inst
+          }
+        } elseif {$depth < 4 && [regexp {^(BUF|HB|INV)} $cell] && ![string match scan_*_buffer_* [$inst getName]]} {
+          lappend chain_buffers [$inst getName]
+          set next_parity [expr {[string match INV* $cell] ? 1 - $parity : $parity}]
+          lappend nets [list [[$inst findITerm Y] getNet] $next_parity [expr {$depth + 1}]]
+        }
+      }
+    }
+    if {[llength $found] != 1} {
+      error "chain $index: [llength $found] scan inputs after [llength $order] flops"
+    }
+    if {$found eq "end"} {
+      return $order
+    }
+    lappend order $found
+    if {[llength $order] > 100000} {
+      error "chain $index does not end"
+    }
+    set net [[$found findITerm QN] getNet]
+  }
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc leaf_order {order start} {
+  # Groups by the net at the clock pin, in the order of first appearance
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  # The groups' centres in the chain's U order: the west half of the
+  # groups runs north, the east half back south
+  set points {}
+  dict for {name insts} $groups {
+    set xs [lmap inst $insts {lindex [center $inst] 0}]
+    set ys [lmap inst $insts {lindex [center $inst] 1}]
+    lappend points [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $name]
+  }
+  set points [lsort -real -index 0 $points]
+  set half [expr {[llength $points] / 2}]
+  set west [lsort -real -index 1 [lrange $points 0 [expr {$half - 1}]]]
+  set east [lsort -real -decreasing -index 1 [lrange $points $half end]]
+  # Latest clock first
+  set keyed {}
+  set position 0
+  foreach point [concat $west $east] {
+    set first [lindex [dict get $groups [lindex $point 2]] 0]
+    set name [string map {\\ ""} "[$first getName]/CLK"]
+    set arrival [rising_clock_arrival [get_pins $name] $::order_scene]
+    lappend keyed [list [expr {-round($arrival / 3.0)}] [incr position] $point]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set new_order {}
+  set here $start
+  foreach point $ordered {
+    set left [dict get $groups [lindex $point 2]]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach inst $left {
+        set d [distance $here [center $inst]]
+        if {$d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend new_order $inst
+      set here [center $inst]
+    }
+  }
+  return $new_order
+}
+
+set chain_buffers {}
+set chains {}
+set links_before 0
+set links_after 0
+for {set index 0} {$index <= $scan_chain_pclk_index} {incr index} {
+  set order [chain_order $index]
+  set clock [expr {$index == $scan_chain_pclk_index ? "pclk" : "clk"}]
+  set start [center [$block findInst "scan_in_buffer_$index"]]
+  set new_order [keep_sync_inside [leaf_order $order $start]]
+  if {[llength $new_order] != [llength $order]} {
+    error "chain $index: the re-stitch lost flops"
+  }
+  foreach list [list $order $new_order] counter {links_before links_after} {
+    for {set i 1} {$i < [llength $list]} {incr i} {
+      if {[[[[lindex $list [expr {$i - 1}]] findITerm CLK] getNet] getName] ne [[[[lindex $list $i] findITerm CLK] getNet] getName]} {
+        incr $counter
+      }
+    }
+  }
+  # Wiring in the new order
+  set previous [[[$block findInst "scan_in_buffer_$index"] findITerm Y] getNet]
+  foreach inst $new_order {
+    set iterm [$inst findITerm SI]
+    $iterm disconnect
+    $iterm connect $previous
+    set previous [output_net $inst]
+  }
+  # The port buffers are dont_touch against repair
+  set out_buffer [$block findInst "scan_out_buffer_$index"]
+  $out_buffer setDoNotTouch 0
+  set out_pin [$out_buffer findITerm A]
+  $out_pin disconnect
+  $out_pin connect $previous
+  $out_buffer setDoNotTouch 1
+  lappend chains [list $index $clock $new_order]
+}
+set restitch_removed 0
+foreach name [lsort -unique $chain_buffers] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    incr restitch_removed [remove_if_dead $inst]
+  }
+}
+set chain_lines [write_chain_record $chains [file join $build_dir scan_chains_cts.json]]
+puts "scan re-stitch: links across leaves $links_before before, $links_after after; $restitch_removed buffers removed"
 
 # Setup repair; hold waits for the global routes
 repair_timing -setup -setup_margin $setup_margin

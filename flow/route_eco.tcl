@@ -30,8 +30,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A delay cell on a heavy load can break a slew or load limit (5 pins in one
+# trial), so the limits are repaired after it. A second hold repair found no
+# violation and only padded 268 more endpoints, so there is none.
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+repair_limits -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -189,9 +189,11 @@ set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 # Setup slack kept in hand at the tree for the wires to come: with none, the
 # worst path lost 78 ps on global routes and missed by 36 ps.
 set setup_margin 30
-# Hold is repaired once, on the routed and extracted layout (route_eco),
-# with 6 ps in hand for the rerouted nets and the sign-off's own extraction
-set hold_margin 6
+# Hold is repaired once, on the routed and extracted layout (route_eco). The
+# rerouted nets and the sign-off's own extraction took 1.7 ps of a 6 ps
+# margin, and flat timing at the chip reads hold inside a block a few ps
+# worse, so 10 ps are kept in hand.
+set hold_margin 10
 set hold_cells {HB*_ASAP7_75t_*}
 # Slew and load repair after the tree keeps a tenth of each limit in hand
 # for the routes to come.
