@@ -59,17 +59,17 @@ driver of the constraints (a BUFx2) in front of the pin:
      - Latest register
      - Earliest sink (an SRAM)
    * - SS
-     - 261.1 ps
-     - 301.3 ps
-     - 236.8 ps
+     - 262.1 ps
+     - 302.9 ps
+     - 237.1 ps
    * - FF
-     - 172.7 ps
-     - 200.6 ps
-     - 160.9 ps
+     - 173.7 ps
+     - 202.4 ps
+     - 162.2 ps
 
 The SRAM clock pins are clocked up to 64 ps ahead of the latest register on purpose, to cover
 the SRAMs' 55 ps hold time; the spread of all clock pins stays within the 80 ps skew limit.
-For ``pclk`` the mean arrival is 98.1 ps at SS and 66.6 ps at FF. Mean arrivals are from
+For ``pclk`` the mean arrival is 97.2 ps at SS and 65.9 ps at FF. Mean arrivals are from
 ``make try-views`` on the release build, the others from the project's clock check in the
 release sign-off.
 
@@ -194,12 +194,12 @@ SHA-256 and the commit it came from.
 
 We read the views back as a new user would (``make try-views``, run record Release
 1.0). Timed with the block's budgets counted from the mean clock arrival and the clock
-propagated, the views agree with the block's own extracted timing within +3 to +28 ps at SS
-setup, and within -7 to +26 ps at FF hold, the view being the more optimistic at the inputs.
+propagated, the views agree with the block's own extracted timing within +4 to +21 ps at SS
+setup, and within -8 to +26 ps at FF hold, the view being the more optimistic at the inputs.
 A timing view carries the clock tree as one arc, without the derate on the tree and the skew
 between port registers, so keep 30 ps of margin at the block's inputs when timing with the
 views, or time flat with ``ffe.v`` and ``ffe.spef``. With the budgets at an ideal clock edge,
-the views read up to 81 ps better than the block: the budgets only hold when counted from the
+the views read up to 76 ps better than the block: the budgets only hold when counted from the
 mean arrival.
 
 Known limits
@@ -210,7 +210,8 @@ Known limits
 * DRC is judged by the sign-off's kit deck on a sample of windows, and some rules that stock
   blocks break are not judged. ASAP7 has no LVS deck: the GDS's metal is traced to the cells'
   pins and no device is extracted.
-* The APB inputs keep hold at FF only with the board-side driver in front of them (12.7 ps
-  with it, -5.4 ps without, ``make try-views``). The chip must drive them from a cell at
-  least as slow as a BUFx2 or add its own delay.
+* The timing views leave out the board-side driver that the constraints assume (a BUFx2 on
+  each input). Without it the block's own hold at FF falls by up to 15 ps at the inputs (APB
+  inputs 6.1 ps, ``make try-views``), so the chip should drive the inputs from cells no faster
+  than a BUFx2 or time them with its own drivers.
 * Scan outputs are unknown in functional mode until the chains' last flops are written.

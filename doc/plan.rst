@@ -378,10 +378,12 @@ except on the nets into macro pins, where a double-spaced wire took three tracks
 and overflowed.
 
 Hold is repaired once, on the routed and extracted layout, as an ECO: the delay cells are
-placed among the locked cells and only their nets are routed again, with 6 ps kept in hand.
-The scan chains, first stitched by place, are stitched again after the tree so that
-neighbours share a leaf net where they can (9,683 links, 732 of them across leaves). With
-these, hold repair needs 1,093 delay cells where it took 5,982 (run record of hold by cause).
+placed among the locked cells and only their nets are routed again, with 10 ps kept in hand
+for the chip's flat timing. The scan chains, first stitched by place, are stitched again
+after the tree so that neighbours share a leaf net where they can (9,683 links, 732 of them
+across leaves), and each chain takes its leaf groups from the latest clock to the earliest, so
+that no link goes to a later clock. With these, hold repair needs 1,291 delay cells where it
+took 5,982 (run record of hold by cause).
 
 Power grid
 ----------

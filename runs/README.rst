@@ -63,7 +63,7 @@ are in the files named in the first column.
      - 0
      - 0
      - 7,473 (cells), 61,213 (core)
-   * - r06_hold_by_cause (fcd7c38)
+   * - r06_hold_by_cause, run D (fcd7c38)
      - sign-off, SIGNOFF PASS
      - +51.1
      - 0
@@ -71,11 +71,19 @@ are in the files named in the first column.
      - 0
      - 0
      - 7,163 (cells), 61,213 (core), 63,721 (die)
-   * - r07_release (release 1.0)
+   * - r06_hold_by_cause, run E (322e977)
+     - sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 7,192 (cells), 61,213 (core), 63,721 (die)
+   * - r07_release (322e977, release 1.0)
      - sign-off --release
      - +51.1
      - 0
-     - +4.3 (FF)
+     - +10.5 (FF)
      - 0
      - 0
-     - 7,163 (cells), 61,213 (core), 63,721 (die)
+     - 7,192 (cells), 61,213 (core), 63,721 (die)

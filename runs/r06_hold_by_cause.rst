@@ -56,8 +56,8 @@ Fixes
 -----
 
 Each idea was judged on the routed and extracted database of one run. A and B were run with
-the earlier hold repair (on the tree and the global routes, 15 ps margin); C and D are how the
-flow stands.
+the earlier hold repair (on the tree and the global routes, 15 ps margin); C to E are steps to
+how the flow stands, E being the release.
 
 A. Re-stitch by clock leaf after the tree (``cts``), each chain keeping its flops and its
    ports; the flops are grouped by the net at their clock pin, the groups taken in the
@@ -72,7 +72,14 @@ B. Instead of moving the gates, each macro gate gets a tap buffer of its own up 
 C. Hold repair only on the global routes, with a 10 ps margin (skipped on the tree).
 D. Hold repair only on the routed, extracted layout (``route_eco``): the new cells are placed
    among locked cells and their nets rerouted, with a 6 ps margin. Before the ECO, 145
-   endpoints missed hold at FF (worst -25.1 ps); after it, none.
+   endpoints missed hold at FF (worst -25.1 ps); after it, none. Sign-off passed on a clean
+   checkout of fcd7c38 with 4.3 ps of hold at FF, too little for a chip whose flat timing
+   reads hold inside a block a few ps worse.
+E. The leaf groups of each chain are taken from the latest clock at FF to the earliest, so
+   that no link goes to a later clock, and the ECO keeps 10 ps in hand, with a slew and load
+   repair after it (a trial at 10 ps without it left 5 pins over their limits). The scan
+   cells needed at FF fell from 101 to 17; the larger margin adds cells at the macro and
+   register inputs.
 
 ========  =====  =====  =====  =====  =====  =====  ========  =======  =======  ========
 Run       Scan   Macro  Port   Reg    Other  Total  SS setup  FF hold  Skew SS  Cells
@@ -82,74 +89,71 @@ A         961    1,043  100    587    18     2,709  +74.8     +7.5     80.1     
 B         967    465    103    557    21     2,113  +96.5     +11.8    79.5     46,933
 C         379    523    160    436    10     1,508  +67.2     +5.3     66.2     46,351
 D         407    397    111    171    7      1,093  +51.1     +4.3     64.5     45,908
+E         400    459    130    291    11     1,291  +51.1     +10.5    65.8     46,359
 ========  =====  =====  =====  =====  =====  =====  ========  =======  =======  ========
 
-Slack and skew are in ps. Before, C and D are sign-off figures (C from a sign-off run of the
-timing checks alone); A and B are the flow's own extraction. Skew is the project's clock check,
-over registers and macro clock pins. A to C were runs of working copies of the layout scripts
-between 0d356ab and fa27db3; D is fa27db3, rebuilt from a clean checkout of fcd7c38 in the
-whole sign-off below.
+Slack and skew are in ps. Before, C, D and E are sign-off figures (C from a sign-off run of the
+timing checks alone, D and E from whole runs on clean checkouts); A and B are the flow's own
+extraction. Skew is the project's clock check, over registers and macro clock pins. A to C
+were runs of working copies of the layout scripts between 0d356ab and fa27db3; D is fa27db3
+(signed off at fcd7c38) and E is 322e977.
 
-D's cells at FF, with the 6 ps margin: scan inputs 101 needed, 132 for margin only; macro
-inputs 129 and 37; port inputs 106 and 2; the rest had 6 ps or more by the final extraction,
-within a few ps of the margin, since the rerouted nets ran longer than the repair assumed.
+E's cells at FF, with the 10 ps margin: scan inputs 17 needed, 167 for margin only; macro
+inputs 131 and 87; port inputs 120 and 4; register paths 0 and 6; the rest had 10 ps or more
+by the final extraction, within a few ps of the margin, since the rerouted nets ran longer
+than the repair assumed.
 
-What limits the rest: the 732 scan links that still cross leaves (about one per 13 flops,
-where a group ends), the macro clocks, which can come no earlier within the 80 ps skew limit,
-and the input budgets. Next we would order the groups of each chain so that each link goes
-from a later leaf to an earlier one, which would take the remaining scan cells to a few dozen.
+What limits the rest: the margin itself, which we keep for the chip; the macro clocks, which
+can come no earlier within the 80 ps skew limit; and the input budgets' 0 ps minimum delay.
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of fcd7c38 with an empty build
-folder, in 26 minutes, and renewed ``runs/signoff.csv``::
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of 322e977 with an empty build
+folder, in 27 minutes, and renewed ``runs/signoff.csv``::
 
    SIGNOFF PASS ffe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-(``lock`` has nothing to compare in a checkout made apart from the project's folder; CI runs it.)
-The project's own checks in the same run::
+(``lock`` has nothing to compare in a checkout made apart from the project's folder; CI and the
+release run compare it.) The project's own checks in the same run::
 
    PASS: nothing above M7 in 1 files
    check_floorplan: 1865 passed, 0 failed
-   ffe_func SS insertion 301.3 ps, skew 64.5 ps; FF insertion 200.6 ps, skew 39.7 ps (also shift)
+   ffe_func SS insertion 302.9 ps, skew 65.8 ps; FF insertion 202.4 ps, skew 40.2 ps (also shift)
    PASS: clk within 350 ps of insertion and 80 ps of skew in mode ffe_func (and ffe_shift)
-   PASS: SLVT share 3.1% within 28%
+   PASS: SLVT share 3.5% within 28%
    SCAN PASS 17 chains
    CONTROL PASS
 
 ==========================  ================  ================
-Figure                      477d8d0           fcd7c38
+Figure                      477d8d0           322e977
 ==========================  ================  ================
-hold delay cells            5,982             1,093
-hold slack FF (func/shift)  +8.6 ps           +4.3 ps
-hold slack SS               +28.6 ps          +27.4 ps
+hold delay cells            5,982             1,291
+hold slack FF (func/shift)  +8.6 ps           +10.5 ps
+hold slack SS               +28.6 ps          +36.6 ps
 setup slack SS (func)       +59.5 ps          +51.1 ps
-clk insertion SS / FF       298.9 / 198.6 ps  301.3 / 200.6 ps
-skew, own check SS          52.0 ps           64.5 ps
-skew, sign-off (registers)  26 ps             26.6 ps
+clk insertion SS / FF       298.9 / 198.6 ps  302.9 / 202.4 ps
+skew, own check SS          52.0 ps           65.8 ps
+skew, sign-off (registers)  26 ps             26.1 ps
 static IR drop VDD          2.26%             2.27%
 power                       90.5 mW           90.7 mW
-placed cells                50,999            45,908
-cell area                   7,473 um2         7,163 um2
+placed cells                50,999            46,359
+cell area                   7,473 um2         7,192 um2
 die area                    63,722 um2        63,721.5 um2
 ==========================  ================  ================
 
 The own skew figure grew by design, since the SRAMs are now clocked ahead of their registers.
-The FF hold slack fell from 8.6 to 4.3 ps because the delay cells now stop 6 ps above zero on
-the routed layout, where before they stopped 15 ps above zero on estimates.
 
 Worst endpoints after routing, from the flow's extraction of the same layout
-(``make hold-report``). At the worst endpoint it reads setup 6.3 ps worse and hold 1.7 ps
-better than sign-off.
+(``make hold-report``); at the worst endpoint it reads setup 8.0 ps worse and hold 1.9 ps better than sign-off.
 
 Setup at SS in ``func``::
 
-   setup SS    44.8 ps  u_counters.stall_count[31] <- u_counters.stall_count[0]
-   setup SS    48.0 ps  u_export.out_data[204]/D <- exp_ready
-   setup SS    49.1 ps  u_counters.desc_count[31] <- u_counters.desc_count[0]
-   setup SS    53.6 ps  u_export.out_data[223]/D <- exp_ready
-   setup SS    53.7 ps  u_export.out_data[249]/D <- exp_ready
+   setup SS    43.1 ps  u_counters.desc_count[31] <- u_counters.desc_count[0]
+   setup SS    52.3 ps  u_counters.stall_count[31] <- u_counters.stall_count[0]
+   setup SS    53.1 ps  u_export.out_data[301]/D <- exp_ready
+   setup SS    53.3 ps  u_export.out_data[307]/D <- exp_ready
+   setup SS    53.7 ps  u_export.out_data[308]/D <- exp_ready
 
 The 32-bit counters are limited by their carry chain; next we would register the carry out
 of the low half, which the counters' one-clock update allows. The ``exp_ready`` paths are the
@@ -158,21 +162,22 @@ ready's port buffer per lane.
 
 Hold at FF, the same in ``func`` and ``shift``::
 
-   hold FF     6.0 ps  g_bank[1].u_bank.u_vec0.u_macro/wd_in[9] <- g_bank[1].u_bank.result_records[9]
-   hold FF    10.3 ps  g_bank[1].u_bank.g_upper.u_vec1.u_macro/wd_in[69] <- g_bank[1].u_bank.result_records[197]
-   hold FF    10.3 ps  g_bank[1].u_bank.g_upper.u_vec1.u_macro/wd_in[67] <- g_bank[1].u_bank.result_records[195]
-   hold FF    10.3 ps  g_bank[1].u_bank.loaded_records[280]/SI <- scan_in[1]
-   hold FF    11.1 ps  u_export.out_data[218]/SI <- u_export.out_data[344]
+   hold FF    12.4 ps  g_bank[1].u_bank.u_vec0.u_macro/wd_in[17] <- g_bank[1].u_bank.result_records[17]
+   hold FF    13.0 ps  g_bank[1].u_bank.u_vec0.u_macro/wd_in[20] <- g_bank[1].u_bank.result_records[20]
+   hold FF    13.3 ps  u_export.out_data[658]/SI <- u_export.out_data[681]
+   hold FF    13.4 ps  u_export.out_data[410]/SI <- u_export.out_data[505]
+   hold FF    13.6 ps  u_export.out_data[532]/SI <- u_export.out_data[529]
 
-The macro inputs are limited by the SRAMs' 55 ps hold time against clocks that the skew limit
-keeps within 64 ps of the registers; next we would move their drivers' clock later by one
-leaf. The scan input from ``scan_in[1]`` rests on the 0 ps minimum input delay. The last is a
-link between two leaves, which the ordering of groups named above would remove.
+The macro inputs sit just above the ECO's 10 ps margin, where repair stopped: they are limited
+by the SRAMs' 55 ps hold time against clocks that the skew limit keeps within 64 ps of the
+registers. Next we would take each macro clock from a tap buffer sized to its wire rather than
+one size for all, to bring the macros' arrivals closer to the floor. The scan links join two
+flops on one leaf with no delay cell: 30 ps from clock to QN against a hold time of 7 ps and the
+8 ps of uncertainty. They need nothing.
 
 The floorplan's own stop was seen to fail once: with the limit set to 50% in a copy of the
 layout settings, it ended with "the netlist no longer fits the fixed core: cells and macros
 take 52.00% of 61212.6 um2, over 50%".
 
 Not run or not judged here: DRC on the sampled windows only (the sign-off's 12 stock rules
-unjudged, 58,171 markers in them), LVS without a device deck, and paths through the SRAMs on
-typical-only views.
+unjudged), LVS without a device deck, and paths through the SRAMs on typical-only views.
