@@ -13,8 +13,15 @@ Runs
 
 * ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 322e977, empty build folder,
   27 minutes: SIGNOFF PASS, 27 passed (record of hold by cause, with the project's own checks).
-* ``signoff run signoff/ffe.toml --release`` on that build, from a checkout of the commit that
-  adds this record.
+* ``signoff run signoff/ffe.toml --release`` on that build, from a checkout of c5322e4 (the
+  documents of this release, with the renewed ``runs/signoff.csv``), in 25 minutes::
+
+     SIGNOFF PASS ffe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Here ``lock`` compared the locked limits and passed, and ``record`` found the run's figures
+  within 2% of ``runs/signoff.csv``. The figures are those of run E in the record of hold by
+  cause: setup +51.1 ps at SS, hold +10.5 ps at FF, 46,359 placed cells, die 63,721.5 um2, IR
+  2.27%, 90.7 mW.
 
 Hand-off views
 --------------

@@ -9,9 +9,10 @@ one per 400GbE port.
 
 ![Placed layout of Release 1.0: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, and the export buffer stack at the south-east corner with the export pins above it on the east edge](runs/placed.png)
 
-**Release 1.0.** Its design is that of commit 322e977: a whole sign-off from a clean checkout
-with an empty build folder (`make signoff`, record `runs/r06_hold_by_cause.rst`) ended in
-**SIGNOFF PASS**, and the release run on that build is recorded in `runs/r07_release.rst`. Commits after 322e977 change
+**Release 1.0** stands on commit c5322e4. Its design is that of commit 322e977: a whole sign-off
+from a clean checkout with an empty build folder (`make signoff`, record
+`runs/r06_hold_by_cause.rst`) ended in **SIGNOFF PASS**, and `signoff run --release` on that
+build at c5322e4 ended in **SIGNOFF PASS** too, 29 checks passed (`runs/r07_release.rst`). Commits after 322e977 change
 documents and run records only. The specification is in `doc/` (the plan with floorplan and
 clocking, the interface, the design review and the integration notes), the run records in
 `runs/`, the routed picture in `runs/routed.png`.
