@@ -65,7 +65,8 @@ Open, and the weaknesses known:
 * The timing views read up to 21 ps more setup slack and 26 ps more hold slack at the inputs
   than the block's own timing, since a view carries the clock tree as one arc; the integration
   notes ask for 30 ps of margin at the inputs or flat timing.
-* Of the 1,291 hold delay cells, about half stand only for the 10 ps margin kept for the chip.
+* Of the 1,291 hold delay cells, 270 are needed for zero hold slack at FF by the final
+  extraction; the rest stand for the 10 ps margin kept for the chip's flat timing.
 * Four mutants survive every bench run; each keeps a clock or a write enable on where no port
   can show it (listed in `tb/README.rst`).
 * In functional mode most scan outputs are unknown until their chain's last flop is written
