@@ -31,9 +31,11 @@ ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
 
-# Fields of design.json; a list comes back as words
-design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(map(str, value)) if isinstance(value, list) else value)')
-ifneq ($(wildcard design.json),)
+# Fields of the design description (design.json, or a patched copy's with DESIGN_JSON=...);
+# a list comes back as words
+DESIGN_JSON ?= design.json
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(map(str, value)) if isinstance(value, list) else value)')
+ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES ?= $(call design_field,["files"])
 RTL_INCLUDES ?= $(call design_field,["inc"])
 BENCH_TOP ?= $(call design_field,["bench"]["top"])
@@ -47,11 +49,11 @@ endif
 .PHONY: eqcheck-synth equivalence sim-rtl
 
 # Synthesis
-$(SYNTH_DIR)/ffe.v: tools/synth.tcl $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) $(MACRO_VIEWS) $(STACK_LEF)
+$(SYNTH_DIR)/ffe.v: tools/synth.tcl $(wildcard $(DESIGN_JSON)) $(RTL_FILES) $(wildcard constraints/*.sdc) $(MACRO_VIEWS) $(STACK_LEF)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	FFE_RTL_FILES="$(if $(wildcard design.json),,$(RTL_FILES))" \
-	$(GATESYN) tools/synth.tcl out=$(SYNTH_DIR) banks=$(NUM_BANKS) threads=$(THREADS) \
+	FFE_RTL_FILES="$(if $(wildcard $(DESIGN_JSON)),,$(RTL_FILES))" \
+	$(GATESYN) tools/synth.tcl out=$(SYNTH_DIR) json=$(DESIGN_JSON) banks=$(NUM_BANKS) threads=$(THREADS) \
 	  views=$(VIEWS_DIR) stack=$(STACK_DIR) sdc=$(FUNC_SDC) effort=$(SYNTH_EFFORT) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -74,7 +76,7 @@ eqcheck-synth: $(SYNTH_DIR)/ref.v
 # passes on exit 0 with BENCH PASS as its last line
 sim-rtl:
 	@mkdir -p $(SIM_DIR)
-	@$(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"] or [""]]' > $(SIM_DIR)/runs.txt
+	@$(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] or [""]]' > $(SIM_DIR)/runs.txt
 	@status=0; while read -r plusargs; do \
 	  log=$(SIM_DIR)/rtl_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
 	  $(POPPY) sim --top $(BENCH_TOP) --seed $(SIM_SEED) $(addprefix -I ,$(RTL_INCLUDES) $(BENCH_INCLUDES)) \
