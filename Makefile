@@ -183,6 +183,35 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------------------
+# Release 1.1: a functional change made in metal only, on the spare cells of the base layout.
+# The change is a set of patches in eco/, applied to a copy of the design (RTL, bench and
+# bench data) under $(BUILD)/eco; the project's own RTL and bench stay as released.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := $(wildcard eco/stall_count_rtl.patch eco/stall_count_bench.patch)
+ECO_COPY_INPUTS := scripts/eco_copy.py design.json $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) \
+  $(shell find tests/cases -type f | sort)
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth \
+  SIM_DIR=$(ECO_DIR)/sim
+
+$(eval $(call inputs,eco_src,$(ECO_COPY_INPUTS)))
+$(ECO_DIR)/design.json: $(SUM_DIR)/eco_src.sum
+	$(PYTHON) scripts/eco_copy.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_DIR)
+
+.PHONY: eco-src eco-synth eco-equivalence eco-sim
+eco-src: $(ECO_DIR)/design.json
+
+# Synthesis of the patched copy, and its equivalence with the patched RTL
+eco-synth: $(ECO_DIR)/design.json $(STACK_LEF) $(MACRO_VIEWS)
+	$(ECO_MAKE) $(ECO_DIR)/synth/ffe.v
+
+eco-equivalence: eco-synth
+	$(ECO_MAKE) equivalence
+
+# The bench on the patched copy; BENCH_RTL=base runs the patched bench on the released RTL
+eco-sim: $(ECO_DIR)/design.json
+	$(ECO_MAKE) sim-rtl
+
 # Picture of the placed layout
 picture: $(PNR_DIR)/place_detail.odb
 	$(PNR_ENV) DEF_FILE=$(abspath $(PNR_DIR))/place_detail.def $(PICTURE_CMD) scripts/layout_picture.tcl
