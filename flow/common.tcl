@@ -130,6 +130,13 @@ proc check_supplies {args} {
   }
 }
 
+# Spare cells stand outside scan, clock-gate handling and cleanup, which
+# take cells by master
+proc is_spare {inst} {
+  global spare_pattern
+  return [regexp $spare_pattern [$inst getName]]
+}
+
 proc core_box {} {
   return [[ord::get_db_block] getCoreArea]
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
-load_stage place_detail
+load_stage spares
 read_libraries $timing_corners
 set_stack_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -85,7 +85,7 @@ set copy_master [$db findMaster $clock_gate_copy_cell]
 set macro_master [$db findMaster $macro_gate_cell]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {![is_spare $inst] && [string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
@@ -362,7 +362,7 @@ proc chain_order {index} {
           if {$parity == 0} {
             lappend found end
           }
-        } elseif {[string match SDFH* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
+        } elseif {[string match SDFH* $cell] && ![is_spare $inst] && [[$iterm getMTerm] getName] eq "SI"} {
           if {$parity == 0} {
             lappend found $inst
           }

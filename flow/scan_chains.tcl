@@ -46,7 +46,7 @@ proc output_net {inst} {
 # A tie, buffer or inverter left driving nothing is removed, and so in turn
 # is the cell that fed it.
 proc remove_if_dead {inst} {
-  if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  if {[is_spare $inst] || ![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
     return 0
   }
   set inputs {}

@@ -50,7 +50,7 @@ proc clock_port {net} {
 set domains [dict create clk {} pclk {}]
 set unknown {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {[is_spare $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]

@@ -33,7 +33,7 @@ set foreign {}
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set name [[$inst getMaster] getName]
-  if {[string match ICG* $name] || [[$inst getMaster] isBlock]} {
+  if {[is_spare $inst] || [string match ICG* $name] || [[$inst getMaster] isBlock]} {
     continue
   }
   if {[scan_twin $name] eq ""} {

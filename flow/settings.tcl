@@ -63,7 +63,7 @@ set core_margin_y 2.160
 # the bands is 214 - 2 x 84 = 46 um tall.
 set pin_channel 12.0
 # North band: the descriptor gap is centred on the core, so the ingress sits
-# midway between the banks. On a 285.4 um core that leaves 42 um of the band
+# midway between the banks. On the 286.254 um core that leaves 42 um of the band
 # at its west end and 25 um at its east end, in front of the exp_* pins.
 set desc_gap 20.0
 # South band, from the west: clock gap, lower group, APB gap, state column and
@@ -154,6 +154,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # channels closed, for about the same slack.
 set place_density 0.50
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Spare cells
+# A cluster of each type on a regular grid of at most spare_pitch, moved off
+# the macros into the channels, plus one beside each interface's port
+# buffers; clusters are added until every point of the core has one within
+# spare_reach (plan, Spare cells). The tie cell comes first.
+set spare_cells {TIELOx1_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO21x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
+set spare_pitch 40.0
+set spare_reach 40.0
+# Clear of a macro's halo and pin keep, and of the core's edge
+set spare_clearance 4.0
+set spare_edge_clearance 1.0
+set spare_interfaces {desc exp apb}
+set spare_pattern {^spare_}
 
 # Timing report
 set worst_path_count 20

@@ -139,6 +139,9 @@ proc sink_kind {pin} {
   if {[[$inst getMaster] isBlock]} {
     return macros
   }
+  if {[is_spare $inst]} {
+    return spare_flops
+  }
   if {[string match ICG* [[$inst getMaster] getName]]} {
     return gates
   }

@@ -425,9 +425,15 @@ def check_chains(checks, settings, placed, chains_path):
         checks.expect(max(clock_lengths) - min(clock_lengths) <= 1,
                       f"clk chain lengths run from {min(clock_lengths)} to {max(clock_lengths)}")
 
+    # Spare flops stand outside the chains: a metal-only change must be able
+    # to take one without a new stitch
+    spare = re.compile(setting(settings, "spare_pattern"))
     scan_flops = {name for name, component in placed["components"].items()
-                  if component["cell"].startswith("SDFH")}
+                  if component["cell"].startswith("SDFH") and not spare.search(name)}
     chained = [cell for chain in chains for cell in chain["cells"]]
+    for index, chain in sorted(by_index.items()):
+        for cell in chain["cells"]:
+            checks.expect(not spare.search(cell), f"spare flop {cell} stands in chain {index}")
     checks.expect(len(chained) == len(set(chained)), "a flop stands in two chains")
     checks.expect(set(chained) == scan_flops,
                   f"{len(scan_flops - set(chained))} scan flops outside the chains, "
