@@ -66,7 +66,8 @@ $(eval $(call stage_rule,scan_swap,pdn))
 $(eval $(call stage_rule,place_global,scan_swap))
 $(eval $(call stage_rule,scan_stitch,place_global))
 $(eval $(call stage_rule,place_detail,scan_stitch))
-$(eval $(call stage_rule,cts,place_detail,$(LAYOUT_THREADS)))
+$(eval $(call stage_rule,spares,place_detail))
+$(eval $(call stage_rule,cts,spares,$(LAYOUT_THREADS)))
 $(eval $(call stage_rule,route_global,cts,$(LAYOUT_THREADS)))
 $(eval $(call stage_rule,route_detail,route_global,$(ROUTE_THREADS)))
 $(eval $(call stage_rule,route_eco,route_detail,$(ROUTE_THREADS)))
@@ -198,7 +199,7 @@ $(eval $(call inputs,eco_src,$(ECO_COPY_INPUTS)))
 $(ECO_DIR)/design.json: $(SUM_DIR)/eco_src.sum
 	$(PYTHON) scripts/eco_copy.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_DIR)
 
-.PHONY: eco-src eco-synth eco-equivalence eco-sim
+.PHONY: eco-src eco-synth eco-equivalence eco-sim eco-sim-base
 eco-src: $(ECO_DIR)/design.json
 
 # Synthesis of the patched copy, and its equivalence with the patched RTL
@@ -208,21 +209,77 @@ eco-synth: $(ECO_DIR)/design.json $(STACK_LEF) $(MACRO_VIEWS)
 eco-equivalence: eco-synth
 	$(ECO_MAKE) equivalence
 
-# The bench on the patched copy; BENCH_RTL=base runs the patched bench on the released RTL
+# The bench on the patched copy
 eco-sim: $(ECO_DIR)/design.json
 	$(ECO_MAKE) sim-rtl
 
-# Picture of the placed layout
-picture: $(PNR_DIR)/place_detail.odb
-	$(PNR_ENV) DEF_FILE=$(abspath $(PNR_DIR))/place_detail.def $(PICTURE_CMD) scripts/layout_picture.tcl
+# The patched bench on the released RTL, in a copy of its own: the new STALL_COUNT run must fail here
+ECO_BASE_DIR := $(BUILD)/eco_base_rtl
+eco-sim-base:
+	$(PYTHON) scripts/eco_copy.py --patch eco/stall_count_bench.patch --out $(ECO_BASE_DIR)
+	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_BASE_DIR)/design.json SIM_DIR=$(ECO_BASE_DIR)/sim sim-rtl
+
+# Metal-only ECO on the base's final layout. The patch is the changed registers' cones from
+# the patched copy's synthesis, on the spare types; the stage rewires the nearest free spares,
+# reroutes the touched nets, and stops on a spare out of reach, router violations or negative
+# slack in either mode at either corner.
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_SPARE_TYPES := nand2=NAND2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R inv=INVx1_ASAP7_75t_R \
+  ao21=AO21x1_ASAP7_75t_R xor2=XOR2x2_ASAP7_75t_R buf=BUFx2_ASAP7_75t_R
+ECO_ENV = $(PNR_ENV) ECO_DIR=$(abspath $(ECO_PNR_DIR)) FINAL_DIR=$(abspath $(ECO_FINAL_DIR)) \
+  ECO_BASE_DB=$(abspath $(FINAL_DIR))/ffe.odb ECO_PATCH=$(abspath $(ECO_PNR_DIR))/patch.txt
+
+$(eval $(call inputs,eco_patch,scripts/eco_patch.py $(FINAL_DIR)/ffe.v $(ECO_DIR)/synth/ffe.v))
+$(SUM_DIR)/eco_patch.sum: $(FINAL_DIR)/ffe.odb eco-synth
+$(ECO_PNR_DIR)/patch.txt: $(SUM_DIR)/eco_patch.sum
+	@mkdir -p $(ECO_PNR_DIR)
+	$(PYTHON) scripts/eco_patch.py --base $(FINAL_DIR)/ffe.v --patched $(ECO_DIR)/synth/ffe.v \
+	  $(addprefix --liberty ,$(CELL_LIBS) $(MACRO_VIEWS)) --hold scan_en=0 $(addprefix --spare ,$(ECO_SPARE_TYPES)) \
+	  --json $(ECO_PNR_DIR)/patch.json --mapping $(ECO_PNR_DIR)/patch_mapping.txt --list $@ \
+	  > $(ECO_PNR_DIR)/patch.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/patch.log; exit 1; }
+	@cat $(ECO_PNR_DIR)/patch_mapping.txt
+
+$(eval $(call inputs,eco_metal,$(FLOW_COMMON) flow/eco_metal.tcl flow/eco_timing.tcl flow/eco_finish.tcl \
+  scripts/eco_wire_diff.py $(FINAL_DIR)/ffe.odb $(ECO_PNR_DIR)/patch.txt $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(SUM_DIR)/eco_metal.sum: $(FINAL_DIR)/ffe.odb $(ECO_PNR_DIR)/patch.txt
+$(ECO_FINAL_DIR)/ffe.odb: $(SUM_DIR)/eco_metal.sum
+	@mkdir -p $(ECO_PNR_DIR) $(ECO_FINAL_DIR)
+	$(ECO_ENV) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco_metal.tcl > $(ECO_PNR_DIR)/eco_metal.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/eco_metal.log; cat $(ECO_PNR_DIR)/eco_metal.stop 2>/dev/null; exit 1; }
+	$(PYTHON) scripts/eco_wire_diff.py --before $(FINAL_DIR)/ffe.def --after $(ECO_PNR_DIR)/eco_metal.def \
+	  --touched $(ECO_PNR_DIR)/eco_metal.rpt --out $(ECO_PNR_DIR)/eco_wires.rpt
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  $(ECO_ENV) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(abspath .)/$$sdc $(PNR_CMD) flow/eco_timing.tcl \
+	    > $(ECO_PNR_DIR)/eco_timing_$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -20 $(ECO_PNR_DIR)/eco_timing_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	$(ECO_ENV) THREADS=$(LAYOUT_THREADS) $(PNR_CMD) flow/eco_finish.tcl > $(ECO_PNR_DIR)/eco_finish.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/eco_finish.log; exit 1; }
+
+$(ECO_FINAL_DIR)/ffe.gds: $(ECO_FINAL_DIR)/ffe.odb scripts/merge_gds.py $(STACK_LEF)
+	$(PYTHON) scripts/merge_gds.py --def $(ECO_FINAL_DIR)/ffe.def --tech $(STACK_DIR)/asap7_m7.lyt \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' --out $@
+
+.PHONY: eco-patch eco-layout
+eco-patch: $(ECO_PNR_DIR)/patch.txt
+eco-layout: $(ECO_FINAL_DIR)/ffe.gds
+	@cat $(ECO_PNR_DIR)/eco_metal.rpt | head -40
+	@head -8 $(ECO_PNR_DIR)/eco_wires.rpt
+	@grep -h 'worst_slack' $(ECO_PNR_DIR)/eco_timing_*.rpt
+	$(PYTHON) scripts/check_top_layer.py $(ECO_FINAL_DIR)/ffe.gds
+
+# Picture of the placed layout, with the spare cells marked
+picture: $(PNR_DIR)/spares.odb
+	$(PNR_ENV) DEF_FILE=$(abspath $(PNR_DIR))/spares.def $(PICTURE_CMD) scripts/layout_picture.tcl
 
 # Checks of the project's own scripts and model (each script is also shown failing on a bad input)
 check-tests:
 	$(PYTHON) -m pytest -q model tests
 
-check-floorplan: $(PNR_DIR)/place_detail.odb
+check-floorplan: $(PNR_DIR)/spares.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
-	  --placed $(PNR_DIR)/place_detail.def --chains $(PNR_DIR)/scan_chains.json
+	  --placed $(PNR_DIR)/spares.def --chains $(PNR_DIR)/scan_chains.json
 
 # Sign-off of constraints and taps on the placed design, and of the bench
 early: $(PNR_DIR)/place_global.odb
