@@ -432,8 +432,8 @@ def check_chains(checks, settings, placed, chains_path):
                   if component["cell"].startswith("SDFH") and not spare.search(name)}
     chained = [cell for chain in chains for cell in chain["cells"]]
     for index, chain in sorted(by_index.items()):
-        for cell in chain["cells"]:
-            checks.expect(not spare.search(cell), f"spare flop {cell} stands in chain {index}")
+        spares = [cell for cell in chain["cells"] if spare.search(cell)]
+        checks.expect(not spares, f"spare flop {', '.join(spares)} stands in chain {index}")
     checks.expect(len(chained) == len(set(chained)), "a flop stands in two chains")
     checks.expect(set(chained) == scan_flops,
                   f"{len(scan_flops - set(chained))} scan flops outside the chains, "
