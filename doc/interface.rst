@@ -189,9 +189,16 @@ Offset   Name              Access  Reset   Content
 0x018    FLAG_END_COUNT    RO      0       flows ended by the end flag
 0x01C    LIMIT_END_COUNT   RO      0       flows ended by the record count
 0x020    STALL_COUNT       RO      0       clocks with ``desc_valid`` high and ``desc_ready`` low
+                                           while the clk copy of ``enable`` is 1
 =======  ================  ======  ======  ==========================================
 
 Unused bits read as 0. The counters are 32 bits, wrap, and are cleared by ``rst_n`` only.
+
+The firmware reads STALL_COUNT as back-pressure from the engine. A disabled engine is not
+back-pressure, so from Release 1.1 a clock counts only while the clk copy of ``enable`` is 1.
+Clocks with ``enable`` at 0 are left out, and so are the clocks after ``rst_n`` until a
+configuration transfer has brought the copy back to the register's value. Release 1.0 counted
+these clocks as well.
 
 ``apb_pslverr`` is raised, with ``apb_pready``, and the access has no effect when:
 

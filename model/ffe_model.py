@@ -3,7 +3,8 @@
 
 Descriptors and configuration changes go in, in transfer order, and the vectors
 come out in the order in which their flows end, which is also their order within
-each bank. Timing, backpressure and the register interface are not modelled.
+each bank. Timing, backpressure and the register interface are not modelled, except
+for STALL_COUNT, which counts from the port and enable levels given clock by clock.
 """
 
 import argparse
@@ -15,6 +16,7 @@ MAX_RECORDS = 32
 MAX_LENGTH = 2047
 NUM_SLOTS = 1024
 DEFAULT_BANKS = 4
+RELEASES = ("1.0", "1.1")
 
 
 @dataclass
@@ -182,6 +184,40 @@ class FeatureEngine:
 
     def vectors_of_slot(self, slot):
         return [v for v in self.vectors if v.slot == slot]
+
+
+class StallCounter:
+    """STALL_COUNT, with one call of clock() for each clk cycle.
+
+    enable is the clk copy of CTRL.enable, 0 from rst_n until a configuration
+    transfer brings the register's value.
+    """
+
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release!r}, expected one of {RELEASES}")
+        self.release = release
+        self.value = 0
+
+    def clock(self, desc_valid, desc_ready, enable):
+        stalled = desc_valid and not desc_ready
+        # Release 1.1 counts back-pressure only: a disabled engine's clocks are left out
+        if self.release != "1.0":
+            stalled = stalled and enable
+        if stalled:
+            self.value = (self.value + 1) & 0xFFFF_FFFF
+        return self.value
+
+    def reset(self):
+        self.value = 0
+
+
+def count_stalls(clocks, release="1.0"):
+    """STALL_COUNT after clocks of (desc_valid, desc_ready, enable), from rst_n."""
+    counter = StallCounter(release)
+    for desc_valid, desc_ready, enable in clocks:
+        counter.clock(desc_valid, desc_ready, enable)
+    return counter.value
 
 
 # text input, shared with the test cases

@@ -9,7 +9,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from ffe_model import (  # noqa: E402
     Descriptor,
     FeatureEngine,
+    StallCounter,
     Vector,
+    count_stalls,
     gap_code,
     read_events,
     run_case,
@@ -178,6 +180,49 @@ def test_per_bank_order():
     for slot in [0, 4, 1, 6]:
         two.push(Descriptor(slot=slot))
     assert [v.slot for v in two.vectors_of_bank(0)] == [0, 4, 6]
+
+
+# stall count
+
+def held_through_disable():
+    """A descriptor held from rst_n with enable 0 (300 clocks), then enable with one clock before
+    desc_ready rises, 40 clocks of back-pressure, and enable 0 again with a descriptor held (200)."""
+    clocks = [(True, False, False)] * 300
+    clocks += [(True, False, True), (True, True, True)]
+    clocks += [(True, False, True)] * 40
+    clocks += [(False, True, True)] * 10
+    clocks += [(True, False, False)] * 200
+    return clocks
+
+
+def test_stall_count_release_1_0_counts_disabled_clocks():
+    assert count_stalls(held_through_disable()) == 541
+    assert count_stalls(held_through_disable(), release="1.0") == 541
+
+
+def test_stall_count_release_1_1_counts_back_pressure_only():
+    assert count_stalls(held_through_disable(), release="1.1") == 41
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_stall_count_needs_valid_and_not_ready(release):
+    clocks = [(False, False, True), (True, True, True), (False, True, False), (True, False, True)]
+    assert count_stalls(clocks, release) == 1
+
+
+def test_stall_counter_wraps_and_resets():
+    counter = StallCounter("1.1")
+    counter.value = 0xFFFF_FFFF
+    assert counter.clock(True, False, True) == 0
+    assert counter.clock(True, False, False) == 0
+    counter.clock(True, False, True)
+    counter.reset()
+    assert counter.value == 0
+
+
+def test_unknown_release_is_refused():
+    with pytest.raises(ValueError):
+        StallCounter("1.2")
 
 
 # case files and command line

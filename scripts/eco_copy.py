@@ -41,14 +41,14 @@ def main(argv=None):
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--patch", action="append", default=[], help="patch, applied in order with -p1")
     parser.add_argument("--extra", action="append", default=[], help="further file or folder to copy")
-    parser.add_argument("--out", required=True, help="folder of the copy (emptied first)")
+    parser.add_argument("--out", required=True, help="folder of the copy: its src/ is emptied first, the rest is kept")
     args = parser.parse_args(argv)
 
     root = pathlib.Path(".").resolve()
     out = pathlib.Path(args.out)
-    if out.exists():
-        shutil.rmtree(out)
     src = out / "src"
+    if src.exists():
+        shutil.rmtree(src)
     src.mkdir(parents=True)
 
     # the description travels with the copy, so that a patch can add a bench run
