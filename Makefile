@@ -137,22 +137,31 @@ hold-report: $(FINAL_DIR)/ffe.odb
 HANDOFF_DIR := $(BUILD)/handoff
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_cts.json
 HANDOFF_VIEWS := ffe.gds ffe.v ffe.lef ffe.spef ffe_ss.lib ffe_tt.lib ffe_ff.lib ffe_func.sdc ffe_shift.sdc \
-  tech_m7.lef make_stack.py ffe_scan.txt
+  tech_m7.lef make_stack.py ffe_scan.txt ffe_spares.txt
 HANDOFF_ENV = $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
-handoff: $(FINAL_DIR)/ffe.gds
-	@mkdir -p $(HANDOFF_DIR)
+
+# Views of one final layout: $(call handoff_views,FINAL,HANDOFF)
+define handoff_views
+	@mkdir -p $(2)
 	for corner in SS TT FF; do \
-	  $(HANDOFF_ENV) VIEW_KIND=timing VIEW_CORNER=$$corner $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
+	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(1)) HANDOFF_DIR=$(abspath $(2)) VIEW_KIND=timing \
+	    VIEW_CORNER=$$corner $(PNR_CMD) flow/handoff.tcl > $(2)/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/timing_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  $(HANDOFF_ENV) VIEW_KIND=sdc VIEW_MODE=$$mode $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
+	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(1)) HANDOFF_DIR=$(abspath $(2)) VIEW_KIND=sdc \
+	    VIEW_MODE=$$mode $(PNR_CMD) flow/handoff.tcl > $(2)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(2)/sdc_$$mode.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/ffe.gds $(FINAL_DIR)/ffe.v $(STACK_LEF) scripts/make_stack.py $(HANDOFF_DIR)/
-	$(PYTHON) scripts/scan_description.py --chains $(SCAN_CHAINS) --sdc $(SHIFT_SDC) --out $(HANDOFF_DIR)/ffe_scan.txt
-	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) $(HANDOFF_VIEWS)
-	@cat $(HANDOFF_DIR)/MANIFEST.txt
+	cp $(1)/ffe.gds $(1)/ffe.v $(STACK_LEF) scripts/make_stack.py $(2)/
+	$(PYTHON) scripts/scan_description.py --chains $(SCAN_CHAINS) --sdc $(SHIFT_SDC) --out $(2)/ffe_scan.txt
+	$(PYTHON) scripts/spare_map.py $(1)/ffe.def -o $(2)/ffe_spares.txt
+	$(PYTHON) scripts/handoff_manifest.py --dir $(2) $(HANDOFF_VIEWS)
+	@cat $(2)/MANIFEST.txt
+endef
+
+handoff: $(FINAL_DIR)/ffe.gds
+	$(call handoff_views,$(FINAL_DIR),$(HANDOFF_DIR))
 
 # The hand-off views as a user reads them: in a wrapper between flops, and with the
 # block's budgets, against the block's own boundary slacks on its layout
@@ -268,6 +277,33 @@ eco-layout: $(ECO_FINAL_DIR)/ffe.gds
 	@head -8 $(ECO_PNR_DIR)/eco_wires.rpt
 	@grep -h 'worst_slack' $(ECO_PNR_DIR)/eco_timing_*.rpt
 	$(PYTHON) scripts/check_top_layer.py $(ECO_FINAL_DIR)/ffe.gds
+
+# Each stop of the ECO stage, seen once on a bad input in a folder of its own: a spare type out
+# of reach (reach cut to 1 um), router violations (the new nets held to M2 alone), and negative
+# slack (the functional constraints at a 600 ps clock). Each must stop with its reason.
+ECO_STOPS_DIR := $(ECO_DIR)/stops
+.PHONY: eco-stops
+eco-stops: $(ECO_FINAL_DIR)/ffe.odb
+	@rm -rf $(ECO_STOPS_DIR); mkdir -p $(ECO_STOPS_DIR)/reach $(ECO_STOPS_DIR)/route $(ECO_STOPS_DIR)/slack
+	@status=0; \
+	$(ECO_ENV) ECO_DIR=$(abspath $(ECO_STOPS_DIR))/reach FINAL_DIR=$(abspath $(ECO_STOPS_DIR))/reach ECO_SPARE_REACH=1 \
+	  THREADS=$(LAYOUT_THREADS) $(PNR_CMD) flow/eco_metal.tcl > $(ECO_STOPS_DIR)/reach/eco_metal.log 2>&1; \
+	if grep -q "^no free" $(ECO_STOPS_DIR)/reach/eco_metal.stop 2>/dev/null; then \
+	  echo "ok   spare out of reach: $$(cat $(ECO_STOPS_DIR)/reach/eco_metal.stop)"; \
+	else echo "FAIL spare out of reach: the stage did not stop for it"; status=1; fi; \
+	$(ECO_ENV) ECO_DIR=$(abspath $(ECO_STOPS_DIR))/route FINAL_DIR=$(abspath $(ECO_STOPS_DIR))/route ECO_ROUTE_LAYERS=M2-M2 \
+	  THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco_metal.tcl > $(ECO_STOPS_DIR)/route/eco_metal.log 2>&1; \
+	if grep -q "^the router leaves" $(ECO_STOPS_DIR)/route/eco_metal.stop 2>/dev/null; then \
+	  echo "ok   router violations: $$(cat $(ECO_STOPS_DIR)/route/eco_metal.stop)"; \
+	else echo "FAIL router violations: the stage did not stop for them"; status=1; fi; \
+	cp $(ECO_PNR_DIR)/eco_metal.odb $(ECO_PNR_DIR)/eco_metal.rpt $(ECO_STOPS_DIR)/slack/; \
+	sed 's/^set clk_period 943$$/set clk_period 600/' $(FUNC_SDC) > $(ECO_STOPS_DIR)/slack/ffe_func_600.sdc; \
+	$(ECO_ENV) ECO_DIR=$(abspath $(ECO_STOPS_DIR))/slack SDC_FILE=$(abspath $(ECO_STOPS_DIR))/slack/ffe_func_600.sdc \
+	  THREADS=$(LAYOUT_THREADS) $(PNR_CMD) flow/eco_timing.tcl > $(ECO_STOPS_DIR)/slack/eco_timing.log 2>&1; \
+	if grep -q "^negative slack" $(ECO_STOPS_DIR)/slack/eco_timing_ffe_func_600.stop 2>/dev/null; then \
+	  echo "ok   negative slack: $$(cut -c1-150 $(ECO_STOPS_DIR)/slack/eco_timing_ffe_func_600.stop)"; \
+	else echo "FAIL negative slack: the stage did not stop for it"; status=1; fi; \
+	exit $$status
 
 # Picture of the placed layout, with the spare cells marked
 picture: $(PNR_DIR)/spares.odb
