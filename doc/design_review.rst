@@ -194,3 +194,64 @@ only the requirements and the changed plan and interface.
      - The reason is corrected: the clk side acts on the request level and recaptures held
        data, so a cut transfer recovers at any phase.
      - bench run ``reset_sweep`` (``rst_n`` at each cycle of a transfer)
+
+Review of the Release 1.1 plan
+------------------------------
+
+The plan for spare cells and a metal-only change of STALL_COUNT was read once against the
+released block in the same way. It found five faults, and the sound points it checked were the
+spares' area against the fit stop and the die goal, a combinational patch that keeps the base
+layers and the clock tree, the clk-domain enable that the ingress already holds (reset to 0),
+and the bench change belonging in the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A spare flop or clock gate with its clock pin tied is a register that no clock reaches,
+       so sign-off's constrained-timing check fails for the base and the ECO.
+     - high
+     - Spare flops hang on clk leaves like any sink, with D, SI and SE tied; no dont_touch on
+       them (the tree builder stops on one); no spare clock gate.
+     - the base's sign-off run (timing checks clean with the spares); the clock tree check,
+       which counts the spare flops as sinks
+   * - E2
+     - Scan swap, stitch and restitch, the tree's gate handling and the floorplan and scan
+       check select cells by master, so a spare flop would be stitched into a chain or stop
+       the stitch, and the check would fail on a scan flop outside the chains.
+     - high
+     - Each of these skips names starting ``spare_``; the plan's full-scan statement says why
+       spare flops stand outside the chains.
+     - the floorplan check's case of a spare in a chain; the scan shift simulation on the base
+   * - E3
+     - An incremental detailed route also moves neighbouring wires and clock trunks, so a
+       goal of nets rerouted set at the touched count fails, and moved clock wires take hold
+       margin that no new cell may repair.
+     - high
+     - What moved is measured against the base's DEF; the ECO's goals come from a measured
+       run; negative setup or hold at SS or FF in either mode stops the stage.
+     - the ECO stage's report (nets rerouted, wire moved, slack through the change) and the
+       ECO's sign-off
+   * - E4
+     - The base netlist carries scan, gate copies, the tree and repair cells, and names differ
+       after resynthesis, so a whole-netlist difference lists thousands of changes, and a
+       complex cell of the new cone may be a type that no spare offers.
+     - medium
+     - The patch is the changed registers' fan-in cones from the patched copy's synthesis,
+       found by register name, cut where a base net already carries the same function, and
+       decomposed onto the spare types, with the mapping written down.
+     - the ECO's equivalence and RTL checks at sign-off
+   * - E5
+     - A configuration must include the locked limits file of its own name, so an ECO
+       configuration that includes only the base's limits fails the lock check in its release
+       run.
+     - medium
+     - The ECO's configuration includes its own locked limits, which equal the base's, and
+       keeps its own targets.
+     - the ECO's release run

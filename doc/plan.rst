@@ -275,8 +275,10 @@ A counter read that is not yet acknowledged waits while the clk domain is in res
 is taken from counters held in reset; a read already acknowledged completes with its snapshot.
 
 Modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks, ``scan_en`` = 1). Every
-flop is a mux-D scan flop. There are 16 chains on clk and one on pclk, so no chain mixes clocks
-and no lockup latch is needed. ``scan_en`` also drives each ICG's test enable. No chain ends on a
+functional flop is a mux-D scan flop. There are 16 chains on clk and one on pclk, so no chain
+mixes clocks and no lockup latch is needed. The spare flops (see Spare cells) stand outside the
+chains: a metal-only change must be able to take one without stitching the chains again, and an
+unused spare holds a constant that no test needs to load. ``scan_en`` also drives each ICG's test enable. No chain ends on a
 synchronizer's first stage.
 
 Port budgets
@@ -385,6 +387,55 @@ across leaves), and each chain takes its leaf groups from the latest clock to th
 that no link goes to a later clock. With these, hold repair needs 1,291 delay cells where it
 took 5,982 (run record of hold by cause).
 
+Spare cells
+-----------
+
+The base layers are committed before the chip's verification ends, so the block carries spare
+cells and a late functional fix costs only metal and via masks. Spares are placed in clusters,
+each holding one cell of every type, so that a small patch finds all it needs in one place.
+
+=======================  =====  ===============================================================
+Type                     Count  Use
+=======================  =====  ===============================================================
+NAND2x1 (R)              2      two-input NAND, and with an inverter AND, OR or any gate
+NOR2x1 (R)               2      two-input NOR
+INVx1 (R)                2      polarity
+AO21x1 (R)               1      AND-OR
+XOR2x2 (R)               1      compare and parity
+BUFx2, BUFx4 (R)         1 + 1  drive and delay, two strengths
+SDFHx1 (L)               1      a new register, in the scan flop that the flow uses
+TIELOx1 (R)              1      holds every input of the cluster low
+=======================  =====  ===============================================================
+
+Every type is one the flow already uses, and there is no spare clock gate. The combinational
+spares and the tie are dont_touch, so repair and resizing pass them by, and their outputs stay
+open. The spare flop hangs on clk like any register, with D, SI and SE tied low. It carries no
+dont_touch, because the tree builder stops on a dont_touch sink, and a flop whose clock pin is
+tied would be a register that no clock reaches, which sign-off's timing check rejects.
+
+A cluster is two rows of 2.54 um, so it fits the middle of a 12 um pin channel. Clusters stand
+at the centres of an 8 x 6 grid over the core (35.8 x 35.6 um pitch). A centre that falls on a
+macro moves to the nearest spot at least 4 um from every macro (its halo and pin keep-out) and
+1 um from the core edge, which puts the band clusters into the pin channels and along the band
+edges. Where two centres move into the same channel, the second is dropped if it lands within
+10 um of the first (four were). One more cluster stands beside each interface's port buffers
+(``desc_*``, ``exp_*``, ``apb_*``), where a late fix to a port path would land. Clusters are
+then added at the worst point until every cell site of the core, outside the macros and their
+halo, has a cluster within 40 um (Manhattan). One was needed, 48 in all. Measured on the placed
+layout, the farthest cell site is 39.5 um from its nearest cluster, and the farthest point over
+a macro 44.3 um.
+
+The spares are 48 x 12 = 576 cells (528 spares and 48 ties), 60.9 um2, which is 1.2% of the
+placed cells and 0.10% of the core. With them, the netlist's cells and the macros take 52.10% of
+the core, within the floorplan's fit stop of 53%, which the spares stage also applies. The
+outline is unchanged, so the die stays at 63,721.5 um2 against the goal of at most 63,722 um2.
+
+The spares are added after detailed placement, ahead of the clock tree, and legalized with the
+rest (the largest move was 0.6 um). Fill goes round them. Scan swap, stitch and restitch, the
+clock-gate handling of the tree, the dead-cell cleanup and the floorplan and scan check take
+cells by master, so each skips names starting ``spare_``. How a metal-only change uses them is
+described in the integration notes.
+
 Power grid
 ----------
 
@@ -420,7 +471,8 @@ Timing is closed at SS (0.63 V, 100 C) with 5% OCV for setup and at SS and FF fo
 the macros' typical-only views derated by 10%.
 
 The flow is our own Tcl, one script per stage (synthesis, floorplan, power grid, scan swap,
-global placement, scan stitch, detailed placement, clock tree, routing, ECO, finish), each
+global placement, scan stitch, detailed placement, spare cells, clock tree, routing, ECO,
+finish), each
 saving a checkpoint, driven by make. The tools that run each step are listed in the tools
 folder's README.
 

@@ -98,12 +98,30 @@ set core_width_dbu [expr {[$core xMax] - [$core xMin]}]
 set core_height_dbu [expr {[$core yMax] - [$core yMin]}]
 set columns [expr {int(ceil([to_um $core_width_dbu] / $spare_pitch))}]
 set rows [expr {int(ceil([to_um $core_height_dbu] / $spare_pitch))}]
+# Two points can move into the same channel; the second is then dropped
+# when it lands within a quarter pitch of the first.
 set clusters {}
+set dropped 0
+proc near_cluster {x y} {
+  global clusters spare_pitch
+  foreach cluster $clusters {
+    lassign $cluster cx cy
+    if {[to_um [expr {abs($x - $cx) + abs($y - $cy)}]] < $spare_pitch / 4} {
+      return 1
+    }
+  }
+  return 0
+}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {[$core xMin] + round(($column + 0.5) * $core_width_dbu / $columns)}]
     set y [expr {[$core yMin] + round(($row + 0.5) * $core_height_dbu / $rows)}]
-    lappend clusters [concat [snap_cluster $x $y] grid]
+    lassign [snap_cluster $x $y] sx sy
+    if {[near_cluster $sx $sy]} {
+      incr dropped
+    } else {
+      lappend clusters [list $sx $sy grid]
+    }
   }
 }
 
@@ -296,6 +314,7 @@ if {$fit > $core_utilization_max} {
 set lines [list \
   "clusters [llength $clusters]" \
   "grid ${columns}x${rows}" \
+  "grid_points_dropped $dropped" \
   "clusters_by_kind $kinds" \
   "spare_cells $spare_count" \
   [format "spare_area_um2 %.2f" $spare_area] \
