@@ -107,14 +107,15 @@ gds: $(FINAL_DIR)/ffe.gds
 	$(PYTHON) scripts/check_top_layer.py $(FINAL_DIR)/ffe.gds
 
 # The project's own layout checks: clock tree in both modes, SLVT share
-check-layout: $(FINAL_DIR)/ffe.odb
+LAYOUT_CHECK_DIR ?= $(FINAL_DIR)
+check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 	@status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) LAYOUT=$(abspath $(FINAL_DIR))/ffe.odb SDC_FILE=$(abspath .)/$$sdc \
-	    $(PNR_CMD) scripts/check_clock_tree.tcl > $(PNR_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
-	  grep -E '^(mode|ffe_|FAIL|PASS|clock slew|ERROR)' $(PNR_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log; \
+	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) LAYOUT=$(abspath $(LAYOUT_CHECK_DIR))/ffe.odb SDC_FILE=$(abspath .)/$$sdc \
+	    $(PNR_CMD) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	  grep -E '^(mode|ffe_|FAIL|PASS|clock slew|ERROR)' $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log; \
 	done; \
-	$(PYTHON) scripts/check_slvt.py $(FINAL_DIR)/ffe.def || status=1; \
+	$(PYTHON) scripts/check_slvt.py $(LAYOUT_CHECK_DIR)/ffe.def || status=1; \
 	exit $$status
 
 # Hold delay cells of the final layout by endpoint class, mode and corner, and the
@@ -180,7 +181,7 @@ try-views:
 	$(PYTHON) scripts/compare_views.py --dir $(TRIAL_DIR)
 
 # A whole build from synthesis to GDS, the project's own checks, the hand-off views and
-# the sign-off run. Every check runs even after one has failed; the target fails if any did.
+# the sign-off run, for the base and then for the metal-only ECO on it. Every check runs even after one has failed; the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(FINAL_DIR)/ffe.gds
 	@status=0; \
@@ -191,6 +192,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory control-x NETLIST=$(FINAL_DIR)/ffe.v || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -244,7 +246,8 @@ $(SUM_DIR)/eco_patch.sum: $(FINAL_DIR)/ffe.odb eco-synth
 $(ECO_PNR_DIR)/patch.txt: $(SUM_DIR)/eco_patch.sum
 	@mkdir -p $(ECO_PNR_DIR)
 	$(PYTHON) scripts/eco_patch.py --base $(FINAL_DIR)/ffe.v --patched $(ECO_DIR)/synth/ffe.v \
-	  $(addprefix --liberty ,$(CELL_LIBS) $(MACRO_VIEWS)) --hold scan_en=0 $(addprefix --spare ,$(ECO_SPARE_TYPES)) \
+	  $(addprefix --liberty ,$(CELL_LIBS) $(MACRO_VIEWS)) --hold scan_en=0 --ignore-output scan_out \
+	  $(addprefix --spare ,$(ECO_SPARE_TYPES)) \
 	  --json $(ECO_PNR_DIR)/patch.json --mapping $(ECO_PNR_DIR)/patch_mapping.txt --list $@ \
 	  > $(ECO_PNR_DIR)/patch.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/patch.log; exit 1; }
 	@cat $(ECO_PNR_DIR)/patch_mapping.txt
@@ -303,6 +306,23 @@ eco-stops: $(ECO_FINAL_DIR)/ffe.odb
 	if grep -q "^negative slack" $(ECO_STOPS_DIR)/slack/eco_timing_ffe_func_600.stop 2>/dev/null; then \
 	  echo "ok   negative slack: $$(cut -c1-150 $(ECO_STOPS_DIR)/slack/eco_timing_ffe_func_600.stop)"; \
 	else echo "FAIL negative slack: the stage did not stop for it"; status=1; fi; \
+	exit $$status
+
+# The ECO's hand-off views, own checks and sign-off
+.PHONY: eco-handoff eco-signoff
+eco-handoff: $(ECO_FINAL_DIR)/ffe.gds
+	$(call handoff_views,$(ECO_FINAL_DIR),$(ECO_DIR)/handoff)
+
+eco-signoff: $(ECO_FINAL_DIR)/ffe.gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco-layout || status=1; \
+	$(MAKE) --no-print-directory eco-stops || status=1; \
+	$(MAKE) --no-print-directory check-layout LAYOUT_CHECK_DIR=$(ECO_FINAL_DIR) || status=1; \
+	$(MAKE) --no-print-directory scan-sim DFT_DIR=$(ECO_DIR)/dft NETLIST=$(ECO_FINAL_DIR)/ffe.v \
+	  CHAINS=$(PNR_DIR)/scan_chains_cts.json || status=1; \
+	$(MAKE) --no-print-directory control-x DFT_DIR=$(ECO_DIR)/dft NETLIST=$(ECO_FINAL_DIR)/ffe.v || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(SIGNOFF) run signoff/ffe_eco.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Picture of the placed layout, with the spare cells marked
