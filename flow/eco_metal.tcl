@@ -207,6 +207,8 @@ proc net_for {name} {
 foreach gate $gates spare_entry $mapping {
   lassign $gate name type master pins out_pin out_net
   set inst [lindex $spare_entry 2]
+  # a combinational spare is dont_touch until it is taken, and stays so after
+  $inst setDoNotTouch 0
   dict for {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
     touch [$iterm getNet]
@@ -218,6 +220,7 @@ foreach gate $gates spare_entry $mapping {
   set net [net_for $out_net]
   [$inst findITerm $out_pin] connect $net
   touch $net
+  $inst setDoNotTouch 1
 }
 foreach entry $reconnects {
   lassign $entry inst_name pin old_net new_net
