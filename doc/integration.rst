@@ -160,6 +160,59 @@ gives it. In functional mode a scan output follows the last flop of its chain, w
 reset, so it is unknown in a four-state simulation until that flop is written: treat the scan
 outputs as data, not as control.
 
+Spare cells
+-----------
+
+The base layers carry 48 clusters of spare cells for metal-only changes, spread so that every
+cell site lies within 40 um of a cluster (plan, Spare cells). A cluster holds two NAND2, two
+NOR2, two inverters, an AO21, an XOR2, a BUFx2, a BUFx4 and an SDFHx1 flop, all with inputs
+tied low by the cluster's own TIELO and outputs open. The spare flops are clocked by ``clk``
+leaves like any register and stand outside the scan chains, so a spare flop taken by a change
+is neither loaded nor observed by scan. ``ffe_spares.txt`` in the hand-off lists every spare
+with its type, place, cluster and state (free or used, with the nets of a used one); it is
+written from the final layout.
+
+Release 1.1 uses two spares, ``spare_17_2`` (NAND2) and ``spare_17_5`` (inverter) in the
+cluster at (127.8, 91.8) um, for the STALL_COUNT change below; the other 526 are free.
+
+Metal-only changes
+------------------
+
+A late fix on these base layers is made the way Release 1.1 was, so that only metal and via
+masks change:
+
+#. The RTL and bench change is a patch in ``eco/``; ``make eco-src`` applies it to a copy of
+   the design under ``build/eco/src``, and the released RTL stays as it is.
+#. ``make eco-synth`` and ``make eco-equivalence`` synthesize the patched copy and prove it
+   equal to the patched RTL. ``make eco-sim`` runs the bench on the copy.
+#. ``make eco-patch`` compares the copy's synthesis with the base's final netlist register by
+   register, takes the changed registers' fan-in cones, cuts them where a base net already
+   carries the same function, and decomposes the rest onto the spare types. The mapping is in
+   ``build/eco/pnr/patch_mapping.txt``.
+#. ``make eco-layout`` rewires the nearest free spare of each type, removes the wires of the
+   touched nets only, routes them again, compares every other net's wires with the base, and
+   times both modes at SS and FF. It stops if a spare type is not within 60 um of the pins it
+   joins, if the router leaves a violation, or if any slack is negative.
+#. ``signoff run signoff/ffe_eco.toml`` signs the result off against the base's final layout
+   as its frozen start, with the same limits as the base.
+
+A change must keep the ports, pins and their order, the outline, the clock tree and the base
+layers: no cell is added, removed, moved or resized, and the fill stays. The router also moves
+a few wires of nets that were not touched, clock nets among them; the ECO's report lists each
+with the wire it lost and gained, and the timing of both modes covers them. The next change
+starts from the Release 1.1 layout, where the two spares above are used. A change that needs a
+new register takes a spare flop, which scan does not reach; a change that needs a clock gate,
+a new port or more cells than one or two clusters hold is not a metal-only change.
+
+STALL_COUNT from Release 1.1
+----------------------------
+
+From Release 1.1, STALL_COUNT counts the clocks in which ``desc_valid`` is high, ``desc_ready``
+is low and the clk-domain copy of CTRL.enable is 1. Release 1.0 also counted every clock in
+which the flow table held ``desc_valid`` high while the engine was disabled (CTRL.enable at 0,
+or the copy not yet applied after ``rst_n``), which firmware read as back-pressure. Nothing
+else changes at the ports or in the register map.
+
 Hand-off views
 --------------
 

@@ -49,7 +49,7 @@ foreach corner $timing_corners {
     foreach inst $through {
       set pins [get_pins -of_objects [get_cells [string map {\\ ""} $inst]] -filter "direction == output"]
       foreach path [find_timing_paths -path_delay $side -scenes $scene -through $pins -sort_by_slack \
-          -group_path_count 4 -endpoint_path_count 1] {
+          -group_path_count 64 -endpoint_path_count 16 -unique_paths_to_endpoint] {
         lappend lines [format "through %s %s %s %.1f ps from %s to %s" $inst $name $corner \
           [get_property $path slack] [get_full_name [get_property $path startpoint]] \
           [get_full_name [get_property $path endpoint]]]

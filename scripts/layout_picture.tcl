@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     }
   } elseif {[[$inst getMaster] isBlock]} {
     incr macro_count
-  } else {
+  } elseif {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} {
     incr cell_count
   }
 }
@@ -96,7 +96,7 @@ proc draw {} {
   set text_size [expr {max(10, round(2.6 / $image_resolution))}]
   set line [expr {1.6 * $text_size * $image_resolution}]
   add_label -position [list $left [expr {$bottom - 2.0 * $line}]] -anchor "left center" -color white -size $text_size \
-    [format "%s, die %.1f x %.1f um: %d standard cells (grey), %d macros (green), pins on the die edge" \
+    [format "%s, die %.1f x %.1f um: %d standard cells without taps (grey), %d macros (green), pins on the die edge" \
       [file tail $def_file] [expr {$right - $left}] [expr {$top - $bottom}] \
       $cell_count $macro_count]
   add_label -position [list $left [expr {$bottom - 3.2 * $line}]] -anchor "left center" -color red -size $text_size \
