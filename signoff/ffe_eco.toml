@@ -22,6 +22,28 @@ start = "$base/ffe.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO on the committed base layers"
 
+# The ECO's own targets, from its first measured run: nothing added, removed, resized or
+# moved, and the seven nets that the router rewired (five touched, two moved beside them)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ffe_func.sdc"]
