@@ -300,7 +300,8 @@ eco-stops: $(ECO_FINAL_DIR)/ffe.odb
 	  echo "ok   router violations: $$(cat $(ECO_STOPS_DIR)/route/eco_metal.stop)"; \
 	else echo "FAIL router violations: the stage did not stop for them"; status=1; fi; \
 	cp $(ECO_PNR_DIR)/eco_metal.odb $(ECO_PNR_DIR)/eco_metal.rpt $(ECO_STOPS_DIR)/slack/; \
-	sed 's/^set clk_period 943$$/set clk_period 600/' $(FUNC_SDC) > $(ECO_STOPS_DIR)/slack/ffe_func_600.sdc; \
+	sed -e 's/^set clk_period 943$$/set clk_period 600/' -e 's#^set constraints_dir .*#set constraints_dir $(abspath constraints)#' \
+	  $(FUNC_SDC) > $(ECO_STOPS_DIR)/slack/ffe_func_600.sdc; \
 	$(ECO_ENV) ECO_DIR=$(abspath $(ECO_STOPS_DIR))/slack SDC_FILE=$(abspath $(ECO_STOPS_DIR))/slack/ffe_func_600.sdc \
 	  THREADS=$(LAYOUT_THREADS) $(PNR_CMD) flow/eco_timing.tcl > $(ECO_STOPS_DIR)/slack/eco_timing.log 2>&1; \
 	if grep -q "^negative slack" $(ECO_STOPS_DIR)/slack/eco_timing_ffe_func_600.stop 2>/dev/null; then \

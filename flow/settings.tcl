@@ -206,11 +206,12 @@ set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 # Setup slack kept in hand at the tree for the wires to come: with none, the
 # worst path lost 78 ps on global routes and missed by 36 ps.
 set setup_margin 30
-# Hold is repaired once, on the routed and extracted layout (route_eco). The
-# rerouted nets and the sign-off's own extraction took 1.7 ps of a 6 ps
-# margin, and flat timing at the chip reads hold inside a block a few ps
-# worse, so 10 ps are kept in hand.
-set hold_margin 10
+# Hold is repaired once, on the routed and extracted layout (route_eco). Flat
+# timing at the chip reads hold inside a block a few ps worse, so sign-off
+# should find 10 ps in hand. The rerouted nets and the sign-off's own
+# extraction took 1.7 to 3.5 ps of the margin (8.3 ps left of 10 with the
+# spares), so the repair aims at 13.
+set hold_margin 13
 set hold_cells {HB*_ASAP7_75t_*}
 # Slew and load repair after the tree keeps a tenth of each limit in hand
 # for the routes to come.
