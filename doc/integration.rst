@@ -3,9 +3,9 @@ Integration notes
 
 The block is one feature engine. The chip places four of them, one per 400GbE port, each
 beside its flow table and classifier. This page is what the chip team works from: the outline,
-the pins, the clocks and budgets, resets, power, scan and the views that we hand off. Figures
-come from the sign-off of Release 1.0 (run records Release 1.0 and Hold by cause at the fixed
-outline) unless a line names another run.
+the pins, the clocks and budgets, resets, power, scan, the spare cells and the views that we
+hand off. Figures come from the sign-off of Release 1.1 (run records Spare cells in the base
+layout and STALL_COUNT as a metal-only ECO) unless a line names another run.
 
 Outline
 -------
@@ -59,17 +59,18 @@ driver of the constraints (a BUFx2) in front of the pin:
      - Latest register
      - Earliest sink (an SRAM)
    * - SS
-     - 262.1 ps
-     - 302.9 ps
-     - 237.1 ps
+     - 291.3 ps
+     - 328.9 ps
+     - 264.3 ps
    * - FF
-     - 173.7 ps
-     - 202.4 ps
-     - 162.2 ps
+     - 188.3 ps
+     - 213.6 ps
+     - 173.8 ps
 
-The SRAM clock pins are clocked up to 64 ps ahead of the latest register on purpose, to cover
+The SRAM clock pins are clocked up to 65 ps ahead of the latest register on purpose, to cover
 the SRAMs' 55 ps hold time; the spread of all clock pins stays within the 80 ps skew limit.
-For ``pclk`` the mean arrival is 97.2 ps at SS and 65.9 ps at FF. Mean arrivals are from
+For ``pclk`` the mean arrival is 93.8 ps at SS and 62.4 ps at FF. The spare flops are ``clk``
+sinks and lie within the registers' spread. Mean arrivals are from
 ``make try-views`` on the release build, the others from the project's clock check in the
 release sign-off.
 
@@ -216,9 +217,10 @@ else changes at the ports or in the register map.
 Hand-off views
 --------------
 
-``make handoff`` rebuilds every view from the committed files and the installed kit, from
-synthesis on if the build folder is empty, and writes ``MANIFEST.txt`` with each view's size,
-SHA-256 and the commit it came from.
+``make eco-handoff`` writes the views of Release 1.1 from the ECO's layout into
+``build/eco/handoff`` (``make handoff`` writes the base's), rebuilding from the committed files
+and the installed kit, from synthesis on if the build folder is empty, and writes
+``MANIFEST.txt`` with each view's size, SHA-256 and the commit it came from.
 
 .. list-table::
    :header-rows: 1
@@ -242,13 +244,16 @@ SHA-256 and the commit it came from.
      - reduced technology LEF, and the script that builds it from the installed kit
    * - ``ffe_scan.txt``
      - scan chains and the shift mode's settings
+   * - ``ffe_spares.txt``
+     - every spare cell with its type, place, cluster and state (free or used)
    * - ``MANIFEST.txt``
      - size and SHA-256 of each view, and the commit
 
 We read the views back as a new user would (``make try-views``, run record Release
-1.0). Timed with the block's budgets counted from the mean clock arrival and the clock
-propagated, the views agree with the block's own extracted timing within +4 to +21 ps at SS
-setup, and within -8 to +26 ps at FF hold, the view being the more optimistic at the inputs.
+1.0, repeated on the views of Release 1.1). Timed with the block's budgets counted from the
+mean clock arrival and the clock propagated, the Release 1.1 views agree with the block's own
+extracted timing within +3 to +20 ps at SS setup, and within -9 to +24 ps at FF hold, the view
+being the more optimistic at the inputs.
 A timing view carries the clock tree as one arc, without the derate on the tree and the skew
 between port registers, so keep 30 ps of margin at the block's inputs when timing with the
 views, or time flat with ``ffe.v`` and ``ffe.spef``. With the budgets at an ideal clock edge,
@@ -265,6 +270,6 @@ Known limits
   pins and no device is extracted.
 * The timing views leave out the board-side driver that the constraints assume (a BUFx2 on
   each input). Without it the block's own hold at FF falls by up to 15 ps at the inputs (APB
-  inputs 6.1 ps, ``make try-views``), so the chip should drive the inputs from cells no faster
+  inputs 7.1 ps, ``make try-views``), so the chip should drive the inputs from cells no faster
   than a BUFx2 or time them with its own drivers.
 * Scan outputs are unknown in functional mode until the chains' last flops are written.

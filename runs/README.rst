@@ -87,3 +87,27 @@ are in the files named in the first column.
      - 0
      - 0
      - 7,192 (cells), 61,213 (core), 63,721 (die)
+   * - r08_spare_cells, base with spares, hold margin 10 (8b60ddf)
+     - sign-off, 27 passed, record not renewed
+     - +86.2
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,216 (cells), 61,213 (core), 63,721 (die)
+   * - r08_spare_cells, base with spares, hold margin 13 (7d4763e)
+     - sign-off, SIGNOFF PASS
+     - +86.2
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 7,262 (cells), 61,213 (core), 63,721 (die)
+   * - r09_stall_count_eco (7d4763e, release 1.1)
+     - ECO sign-off, SIGNOFF PASS; --release
+     - +86.2
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 7,262 (cells), 61,213 (core), 63,721 (die)

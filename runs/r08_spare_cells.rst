@@ -63,16 +63,50 @@ up in the project's breakdown).
 The own clock check counts the spare flops as sinks: 48 of them at 287.6 to 325.6 ps at SS,
 within the registers' spread.
 
+Hold margin at 13 ps
+--------------------
+
+Flat timing at the chip reads hold inside a block a few ps worse, and the integration notes
+promise 10 ps at FF. The route ECO's repair therefore aims at 13 ps in its own extraction
+(7d4763e), since sign-off's extraction read 3.5 ps less here. ``make signoff`` on a clean
+checkout of 7d4763e, empty build folder, gave the base SIGNOFF PASS, 28 passed (``lock``
+included, ``record`` renewed):
+
+===============================================  ===================  ===================
+Figure                                           base, margin 10      base, margin 13
+===============================================  ===================  ===================
+setup, SS, func / shift                          +86.2 / +384.5 ps    +86.2 / +384.6 ps
+hold, SS / FF, func and shift                    +36.1 / +8.3 ps      +37.9 / +11.8 ps
+hold delay cells (``make hold-report``)          942                  1,717
+placed cells                                     46,611               47,386
+cell area                                        7,215.5 um2          7,261.5 um2
+clk insertion and skew                           unchanged            328.9 / 64.6 ps at SS
+IR drop, VDD / VSS                               2.27% / 1.58%        2.27% / 1.58%
+power at the workload                            90.7 mW              90.7 mW
+SLVT share                                       3.8%                 3.8%
+===============================================  ===================  ===================
+
+The 3.5 ps cost 775 delay cells. By the final extraction, 141 of the 1,717 are needed for
+zero hold at FF and 476 more for the 13 ps, and 1,100 for neither (738 of them on scan links).
+We did not trace why the repair, on its own extraction, pads those paths.
+
 Rebuilt from committed files
 ----------------------------
 
-The base was built twice from the committed files: once in the project's build folder and once
-on the clean checkout above. The final views are identical:
+Each base was built twice from the committed files: once in the project's build folder and
+once on a clean checkout. The final views are identical:
 
 ::
 
+   margin 10, 8b60ddf
    12b58af214339ec10861e7387eac9be46f160bab9bfa1c9f3205768e4129bb5f  final/ffe.def
    3c4c717dff92eef02723307e80b5862a2f2873413c35de4108b87d577bbed1d2  final/ffe.v
    257c328aeed116bf5c38641c17ddddf28d37c3f09a2e488d99564c119959d9d2  final/ffe.odb
 
-The GDS differs between builds only by the merge's time stamp.
+   margin 13, 7d4763e (the base of Release 1.1)
+   7ac18ab5130edae2ad1e215bfef7e090593b958dfa76418cba09be80ecae3a92  final/ffe.def
+   8b7cc3e1452d2b1bafe1fd92c0b2eafa76d2346d9bb4480ec9464db1dffd9a85  final/ffe.v
+   84358a04cc069c230c10f2fb1ff295d2cd2e854f095cb3ba2fc1cd4f94839d6b  final/ffe.odb
+
+The GDS files differ only in the dates that the merge writes into the library and cell headers
+(compared record by record with the dates left out).

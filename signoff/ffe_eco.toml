@@ -22,8 +22,9 @@ start = "$base/ffe.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO on the committed base layers"
 
-# The ECO's own targets, from its first measured run: nothing added, removed, resized or
-# moved, and the seven nets that the router rewired (five touched, two moved beside them)
+# The ECO's own targets, from its measured run on the release base: nothing added, removed,
+# resized or moved, and the six nets that the router rewired (five touched, one moved beside
+# them; a first run on the base with the 10 ps hold margin rewired seven)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 6
 
 [[mode]]
 name = "func"
