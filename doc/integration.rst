@@ -143,9 +143,9 @@ VDD and VSS are fed from M7. The block's M7 straps pass through the chip's feed 
 lie on a 30 um grid: VDD at x = 32.916 + 30 k um (k = 0 to 8) and VSS at x = 17.916 + 30 k um
 (k = 0 to 9), each at y = 2.160 + 30 j um (j = 0 to 7), in core coordinates plus the origin
 above. The static drop inside the block, fed at those points with the workload's power,
-was 2.27% (15.9 mV) on VDD and 1.60% (11.2 mV) on VSS in the release sign-off, of the 3% per
+was 2.27% (15.9 mV) on VDD and 1.58% (11.1 mV) on VSS in the release sign-off, of the 3% per
 rail that block and chip share. The chip's grid down to the feed points may therefore drop
-0.73% on VDD and 1.40% on VSS. The power at the workload was 90.7 mW at TT, 64.3 mW of it
+0.73% on VDD and 1.42% on VSS. The power at the workload was 90.7 mW at TT, 64.3 mW of it
 the SRAMs at their stated figures.
 
 Scan
