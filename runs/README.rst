@@ -104,7 +104,7 @@ are in the files named in the first column.
      - 0
      - 7,262 (cells), 61,213 (core), 63,721 (die)
    * - r09_stall_count_eco (7d4763e, release 1.1)
-     - ECO sign-off, SIGNOFF PASS; --release
+     - ECO sign-off and --release (43827ba), SIGNOFF PASS
      - +86.2
      - 0
      - +11.8 (FF)

@@ -27,6 +27,11 @@ Runs
   (spares outside the chains), clock tree in both modes, SLVT, top layer, scan shift, control
   outputs.
 
+The spares needed no allowance in the sign-off configuration: with the ties, the open spare
+outputs and the 48 spare flops in the layout, the structure, constrained-timing, clock,
+equivalence and RTL checks passed with no entry for them, and nothing in
+``signoff/ffe.toml`` was widened.
+
 Base against Release 1.0
 ------------------------
 

@@ -158,8 +158,44 @@ the ECO's final views are identical::
    c09ca079391db357f49dfda7226a8f07d2995e7f82dd93951a0d7724a7369695  eco/final/ffe.v
    bdd1f9cc246ea0790d009ae6f0395f9ccd6498fe93f0471a6a6e77e1a6172488  eco/final/ffe.odb
 
+Hand-off views
+--------------
+
+``make eco-handoff`` wrote the views of Release 1.1 from the ECO's layout on the clean build.
+The one uncommitted change that the manifest counts is ``runs/signoff.csv``, which the base's
+sign-off had just renewed::
+
+   ffe.gds            144100650  ee6c782b225cdf2395871b31e62e2e1cae46e569286b578ae4581faaf88123ef
+   ffe.v                6390494  c09ca079391db357f49dfda7226a8f07d2995e7f82dd93951a0d7724a7369695
+   ffe.lef                72156  cc1a422f7edbaf7080dc124460a7dad9543c4102289534f6977e31821e6d0bbe
+   ffe.spef            41777828  6ddee8a529ab82ce03680c22978eae1b1d528f6b68d6c0c51eaa4c9933c0c1db
+   ffe_ss.lib           1047101  bae826778aacd68d0a9fb290537d046dcfd755ac287bc97096e09f3aab263609
+   ffe_tt.lib           1075127  3ad4e157da49f5bdf6e519a0ff4176f3b7e291add8600f49a9a19958db226dbc
+   ffe_ff.lib           1068535  658f31ba3d546ca60e6c20d9098a3e2a04c21095694d5c9a42e1844f7cabfefb
+   ffe_func.sdc          191915  76be1e48a078bd10fc0d6d9c0981afc7984b0e9fb72795c5c266df996d0c5128
+   ffe_shift.sdc         192278  abf3600be87b103a52524f028e9610c7d1fa9d680d554ec192b7f60f9b648b4c
+   tech_m7.lef            17631  9dac1f6dece1d2ea30c99f80531052f6342bea8005f0e328cd0545ab36c00033
+   make_stack.py           7786  055c6caeef0f8beb9abde980570bea702a330b80f884bbe2b2d224343f7ada1e
+   ffe_scan.txt            1343  f1a310a8897a64359394572deb58b27d43df4887398288fe6667afe4d1b7702f
+   ffe_spares.txt         48884  2ed07e938adb9c84e8451116f8aa1fe86277f07256a0f4fde830d92145828131
+
+The views of the project's build folder have the same checksums but for the GDS's dates.
+``ffe_spares.txt`` lists 48 clusters, 528 spares and 48 ties: ``spare_17_2`` and
+``spare_17_5`` used, 526 free, no spare in error. ``make try-views`` on these views (run in the
+project's build folder) found the views within +3.0 to +19.7 ps of the block's own setup slack
+at SS and -9.0 to +23.6 ps of its hold slack at FF, with the budgets counted from the mean clock
+arrival (291.3 ps at SS, 188.3 ps at FF), as in Release 1.0.
+
 Release run
 -----------
 
-``signoff run signoff/ffe_eco.toml --release`` on the clean build, from a checkout of the
-commit that renews ``runs/signoff.csv`` and the goal, follows.
+``signoff run --release`` on the clean build of 7d4763e, from a checkout of 43827ba (which
+renews ``runs/signoff.csv`` with the base's and the ECO's rows, sets the nets-rerouted goal at
+6, and changes documents), 30 minutes each, the two run side by side::
+
+   SIGNOFF PASS ffe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ffe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In both, ``lock`` compared the locked limits and passed, and ``record`` found every figure
+within 2% of ``runs/signoff.csv``. The ECO's ``frozen`` passed 6 of 6 items and its ``goals``
+7 of 7.

@@ -14,8 +14,10 @@ spare cells of a new base layout. Its design is that of commit 7d4763e: a whole 
 from a clean checkout with an empty build folder built the base, signed it off, made the ECO
 on it and signed that off, and ended in **SIGNOFF PASS** for both configurations
 (`signoff/ffe.toml`, 28 passed; `signoff/ffe_eco.toml`, 29 passed), in
-66 minutes on this machine's 15 cores. The release run of
-`signoff/ffe_eco.toml` on that build is recorded in `runs/r09_stall_count_eco.rst`. Commits after 7d4763e change documents
+66 minutes on this machine's 15 cores. `signoff run --release` on
+that build, from a checkout of 43827ba (the renewed `runs/signoff.csv` and the ECO's final
+goal), ended in **SIGNOFF PASS** for both: `signoff/ffe_eco.toml` with 30 checks passed and
+`signoff/ffe.toml` with 29, `lock` and `record` among them. Commits after 7d4763e change documents
 and run records only. The records are `runs/r08_spare_cells.rst` (the base) and
 `runs/r09_stall_count_eco.rst` (the ECO and its sign-off).
 
