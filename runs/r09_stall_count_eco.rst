@@ -2,7 +2,7 @@ STALL_COUNT as a metal-only ECO (Release 1.1)
 =============================================
 
 Release 1.1 changes one definition: STALL_COUNT counts a clock only while the clk-domain copy
-of CTRL.enable is 1 (interface, Register map). The RTL change is one term on ``stalled`` in the
+of CTRL.enable is 1 (interface, Registers). The RTL change is one term on ``stalled`` in the
 ingress, kept with the bench change as patches in ``eco/``; the released RTL and bench stay as
 they are. The layout change is made on the spare cells of the base (record of spare cells),
 in metal and vias only.

@@ -17,8 +17,8 @@ on it and signed that off, and ended in **SIGNOFF PASS** for both configurations
 66 minutes on this machine's 15 cores. `signoff run --release` on
 that build, from a checkout of 43827ba (the renewed `runs/signoff.csv` and the ECO's final
 goal), ended in **SIGNOFF PASS** for both: `signoff/ffe_eco.toml` with 30 checks passed and
-`signoff/ffe.toml` with 29, `lock` and `record` among them. Commits after 7d4763e change documents
-and run records only. The records are `runs/r08_spare_cells.rst` (the base) and
+`signoff/ffe.toml` with 29, `lock` and `record` among them. Commits after 7d4763e change documents,
+run records and the ECO's goal only. The records are `runs/r08_spare_cells.rst` (the base) and
 `runs/r09_stall_count_eco.rst` (the ECO and its sign-off).
 
 **Release 1.0** stays at commit c5322e4 (tag `release-1.0`, design of 322e977); a checkout of
@@ -31,7 +31,7 @@ interface, the design review and the integration notes), the run records in `run
 ## What changed since Release 1.0
 
 * STALL_COUNT counts a clock only while the clk-domain copy of CTRL.enable is 1 (interface,
-  Register map). The RTL and bench change is a patch set in `eco/`, which make applies to a
+  Registers). The RTL and bench change is a patch set in `eco/`, which make applies to a
   copy of the design under `build/eco`; the RTL of 8d97d49 and the bench stay as released.
 * The base layout carries 48 clusters of spare cells (576 cells, 60.9 um2): every cell site is
   within 39.5 um of each spare type. Scan, the tree's gate handling and the checks skip them by
