@@ -21,8 +21,8 @@ goal), ended in **SIGNOFF PASS** for both: `signoff/ffe_eco.toml` with 30 checks
 run records and the ECO's goal only. The records are `runs/r08_spare_cells.rst` (the base) and
 `runs/r09_stall_count_eco.rst` (the ECO and its sign-off).
 
-**Release 1.0** stays at commit c5322e4 (tag `release-1.0`, design of 322e977); a checkout of
-that commit rebuilds it with `make signoff`. A clean `make signoff` of it took 54 minutes on
+**Release 1.0** stays at commit 286f764 (its design is that of 322e977); a checkout of that
+commit rebuilds it with `make signoff`. A clean `make signoff` of it took 54 minutes on
 another machine, and 27 minutes here.
 
 The specification is in `doc/` (the plan with floorplan, clocking and spare cells, the
