@@ -181,7 +181,7 @@ try-views:
 	$(PYTHON) scripts/compare_views.py --dir $(TRIAL_DIR)
 
 # A whole build from synthesis to GDS, the project's own checks, the hand-off views and
-# the sign-off run, for the base and then for the metal-only ECO on it. Every check runs even after one has failed; the target fails if any did.
+# the sign-off run. Every check runs even after one has failed; the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(FINAL_DIR)/ffe.gds
 	@status=0; \
@@ -192,15 +192,16 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory control-x NETLIST=$(FINAL_DIR)/ffe.v || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# Release 1.1: a functional change made in metal only, on the spare cells of the base layout.
-# The change is a set of patches in eco/, applied to a copy of the design (RTL, bench and
-# bench data) under $(BUILD)/eco; the project's own RTL and bench stay as released.
+# A functional change made in metal only, on the spare cells of the final layout. The change
+# is a set of patches in eco/, applied to a copy of the design (RTL, bench and bench data)
+# under $(BUILD)/eco; the project's own RTL and bench stay as released. No such change is
+# open, so eco/ holds no patch and these targets stop at the copy.
 ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := $(wildcard eco/stall_count_rtl.patch eco/stall_count_bench.patch)
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_CONFIG ?= signoff/ffe_eco.toml
 ECO_COPY_INPUTS := scripts/eco_copy.py design.json $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) \
   $(shell find tests/cases -type f | sort)
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth \
@@ -208,9 +209,10 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DIR)/design.json SYNTH
 
 $(eval $(call inputs,eco_src,$(ECO_COPY_INPUTS)))
 $(ECO_DIR)/design.json: $(SUM_DIR)/eco_src.sum
+	@test -n "$(ECO_PATCHES)" || { echo "no metal-only change is open: eco/ holds no patch"; exit 1; }
 	$(PYTHON) scripts/eco_copy.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_DIR)
 
-.PHONY: eco-src eco-synth eco-equivalence eco-sim eco-sim-base
+.PHONY: eco-src eco-synth eco-equivalence eco-sim
 eco-src: $(ECO_DIR)/design.json
 
 # Synthesis of the patched copy, and its equivalence with the patched RTL
@@ -223,12 +225,6 @@ eco-equivalence: eco-synth
 # The bench on the patched copy
 eco-sim: $(ECO_DIR)/design.json
 	$(ECO_MAKE) sim-rtl
-
-# The patched bench on the released RTL, in a copy of its own: the new STALL_COUNT run must fail here
-ECO_BASE_DIR := $(BUILD)/eco_base_rtl
-eco-sim-base:
-	$(PYTHON) scripts/eco_copy.py --patch eco/stall_count_bench.patch --out $(ECO_BASE_DIR)
-	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_BASE_DIR)/design.json SIM_DIR=$(ECO_BASE_DIR)/sim sim-rtl
 
 # Metal-only ECO on the base's final layout. The patch is the changed registers' cones from
 # the patched copy's synthesis, on the spare types; the stage rewires the nearest free spares,
@@ -309,7 +305,7 @@ eco-stops: $(ECO_FINAL_DIR)/ffe.odb
 	else echo "FAIL negative slack: the stage did not stop for it"; status=1; fi; \
 	exit $$status
 
-# The ECO's hand-off views, own checks and sign-off
+# The ECO's hand-off views, own checks and sign-off, by the change's own configuration
 .PHONY: eco-handoff eco-signoff
 eco-handoff: $(ECO_FINAL_DIR)/ffe.gds
 	$(call handoff_views,$(ECO_FINAL_DIR),$(ECO_DIR)/handoff)
@@ -323,7 +319,7 @@ eco-signoff: $(ECO_FINAL_DIR)/ffe.gds
 	  CHAINS=$(PNR_DIR)/scan_chains_cts.json || status=1; \
 	$(MAKE) --no-print-directory control-x DFT_DIR=$(ECO_DIR)/dft NETLIST=$(ECO_FINAL_DIR)/ffe.v || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	$(SIGNOFF) run signoff/ffe_eco.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Picture of the placed layout, with the spare cells marked

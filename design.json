@@ -65,7 +65,8 @@
       "+test=reset_sweep +seed=8 +verilator+rand+reset+2",
       "+test=counter_sweep +seed=9 +verilator+rand+reset+2",
       "+test=mixed +seed=10",
-      "+test=cases +seed=11"
+      "+test=cases +seed=11",
+      "+test=stalls +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

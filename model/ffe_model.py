@@ -193,7 +193,7 @@ class StallCounter:
     transfer brings the register's value.
     """
 
-    def __init__(self, release="1.0"):
+    def __init__(self, release="1.1"):
         if release not in RELEASES:
             raise ValueError(f"unknown release {release!r}, expected one of {RELEASES}")
         self.release = release
@@ -212,7 +212,7 @@ class StallCounter:
         self.value = 0
 
 
-def count_stalls(clocks, release="1.0"):
+def count_stalls(clocks, release="1.1"):
     """STALL_COUNT after clocks of (desc_valid, desc_ready, enable), from rst_n."""
     counter = StallCounter(release)
     for desc_valid, desc_ready, enable in clocks:

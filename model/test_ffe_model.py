@@ -196,11 +196,11 @@ def held_through_disable():
 
 
 def test_stall_count_release_1_0_counts_disabled_clocks():
-    assert count_stalls(held_through_disable()) == 541
     assert count_stalls(held_through_disable(), release="1.0") == 541
 
 
 def test_stall_count_release_1_1_counts_back_pressure_only():
+    assert count_stalls(held_through_disable()) == 41
     assert count_stalls(held_through_disable(), release="1.1") == 41
 
 

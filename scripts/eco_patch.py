@@ -17,15 +17,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 KIT_GROUPS = ("AO", "OA", "INVBUF", "SIMPLE", "SEQ")
 KIT_FLAVORS = ("RVT", "LVT", "SLVT")
-DEFAULT_SPARES = {
-    "nand2": "NAND2x1_ASAP7_75t_R",
-    "nor2": "NOR2x1_ASAP7_75t_R",
-    "inv": "INVx1_ASAP7_75t_R",
-    "aoi21": "AOI21x1_ASAP7_75t_R",
-    "oai21": "OAI21x1_ASAP7_75t_R",
-    "xor2": "XOR2x1_ASAP7_75t_R",
-    "buf": "BUFx2_ASAP7_75t_R",
-}
 GATE_COPY = re.compile(r"(_copy\d+|_gate\d*)$")
 REUSE_DEPTH = 2
 REUSE_NETS = 4
@@ -1540,8 +1531,8 @@ def main(argv=None):
     parser.add_argument("--patched", required=True, help="resynthesised netlist with the change")
     parser.add_argument("--liberty", action="append", default=[],
                         help="Liberty file (repeat); default the kit's TT libraries and build/views")
-    parser.add_argument("--spare", action="append", default=[], metavar="TYPE=MASTER",
-                        help="spare gate type (repeat); replaces the default list")
+    parser.add_argument("--spare", action="append", required=True, metavar="TYPE=MASTER",
+                        help="spare gate type of the layout (repeat)")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=0|1",
                         help="input port held constant, e.g. scan_en=0")
     parser.add_argument("--ignore-output", action="append", default=[], metavar="PORT",
@@ -1560,7 +1551,7 @@ def main(argv=None):
     started = time.monotonic()
 
     try:
-        spare_spec = parse_pairs(args.spare, "--spare") if args.spare else dict(DEFAULT_SPARES)
+        spare_spec = parse_pairs(args.spare, "--spare")
         held_spec = parse_pairs(args.hold, "--hold")
         held_names = {}
         for name, value in held_spec.items():

@@ -6,6 +6,11 @@ out=${1:-build/eco_patch_cases}
 cases=tests/cases/eco_patch
 mkdir -p "$out"
 
+# The case's spare types, all in its own cells.lib
+spares=(--spare nand2=NAND2x1_ASAP7_75t_R --spare nor2=NOR2x1_ASAP7_75t_R --spare inv=INVx1_ASAP7_75t_R
+  --spare aoi21=AOI21x1_ASAP7_75t_R --spare oai21=OAI21x1_ASAP7_75t_R --spare xor2=XOR2x1_ASAP7_75t_R
+  --spare buf=BUFx2_ASAP7_75t_R)
+
 passed=0
 failed=0
 record() {
@@ -44,7 +49,7 @@ expect 0 patch "changed: reg u_core.w_q\$_DFF_P_" "changed: reg u_core.y_q\$_DFF
   "only in base: 1 registers (spare_0)" "only in patched: 1 registers (u_core.extra_q\$_DFF_P_)" \
   "unmatched clock-gate copies in the base, not compared: 1" \
   "patch: fan-in cone 6 gates, 2 patched gates, 5 spare gates, 2 reconnections" \
-  "ECO PASS: changed registers 2, changed clock gates 0, spare gates 5" -- --hold scan_en=0 --ignore-output scan_out
+  "ECO PASS: changed registers 2, changed clock gates 0, spare gates 5" -- "${spares[@]}" --hold scan_en=0 --ignore-output scan_out
 
 # The AND3 as three spare gates, the complement of qn_d folded into the NAND2's network
 python3 - "$out/patch.json" >"$out/patch_json.log" 2>&1 <<'CHECK'
@@ -74,7 +79,7 @@ record $? "patch.json: AND3 as nand2, nand2, nor2; complement of qn_d folded in"
 sed 's/\.ENA(en_in)/.ENA(_11_)/' $cases/patched.v >"$out/patched_gate.v"
 expect 0 clock_gate "changed: gate u_core.u_icg" \
   "ECO PASS: changed registers 2, changed clock gates 1, spare gates 5" \
-  -- --patched "$out/patched_gate.v" --hold scan_en=0 --ignore-output scan_out
+  -- "${spares[@]}" --patched "$out/patched_gate.v" --hold scan_en=0 --ignore-output scan_out
 grep -q -F "reconnect u_core.u_icg_copy1 ENA: net5 -> a_q" "$out/clock_gate.txt"
 record $? "clock_gate: the copy takes the new enable" "$out/clock_gate.txt"
 
@@ -83,10 +88,11 @@ expect 1 and3_uncovered \
   -- --hold scan_en=0 --ignore-output scan_out --spare nand2=NAND2x1_ASAP7_75t_R --spare nor2=NOR2x1_ASAP7_75t_R \
   --max-spares 2
 expect 1 wrong_match "mismatch: reg u_core.y_q\$_DFF_P_" "ECO FAIL: the patched base differs" \
-  -- --hold scan_en=0 --ignore-output scan_out --vectors 2 --seed 3
-expect 1 scan_out_compared "not patched here: port scan_out" -- --hold scan_en=0
-expect 1 scan_enable_free "the base-only pins (SE, SI) make the difference" -- --ignore-output scan_out
-expect 2 missing_netlist "missing file $cases/missing.v" -- --base $cases/missing.v --hold scan_en=0
+  -- "${spares[@]}" --hold scan_en=0 --ignore-output scan_out --vectors 2 --seed 3
+expect 1 scan_out_compared "not patched here: port scan_out" -- "${spares[@]}" --hold scan_en=0
+expect 1 scan_enable_free "the base-only pins (SE, SI) make the difference" -- "${spares[@]}" --ignore-output scan_out
+expect 2 no_spares "the following arguments are required: --spare" -- --hold scan_en=0 --ignore-output scan_out
+expect 2 missing_netlist "missing file $cases/missing.v" -- "${spares[@]}" --base $cases/missing.v --hold scan_en=0
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
