@@ -254,9 +254,11 @@ Clocks, resets and modes
 Clock       Period   Sinks
 ==========  =======  ============================================================================
 clk         943 ps   everything except the APB side; one ICG per bank pipeline (its flops and its
-                     ten macros), one on the assembler (its flops and the export buffer's write
-                     clock) and one on the export buffer's read clock; ingress, the export output
-                     stage, the counters and the clk side of the crossings are ungated
+                     ten macros), and beside it on clk one for each of the bank's four store
+                     entries, its loaded row and its result row (see Power recovery); one on the
+                     assembler (its flops and the export buffer's write clock) and one on the
+                     export buffer's read clock; ingress, the export output stage, the counters
+                     and the clk side of the crossings are ungated
 pclk        10 ns    APB slave, configuration registers, the pclk side of the handshakes
 ==========  =======  ============================================================================
 
@@ -435,6 +437,82 @@ rest (the largest move was 0.6 um). Fill goes round them. Scan swap, stitch and 
 clock-gate handling of the tree, the dead-cell cleanup and the floorplan and scan check take
 cells by master, so each skips names starting ``spare_``. How a metal-only change uses them is
 described in the integration notes.
+
+Power recovery
+--------------
+
+Release 1.2 is an all-layer revision whose one job is power, with the function and every
+locked target of Release 1.1 unchanged. Sign-off's power report of Release 1.1 (typical corner,
+the activity of the bench's workload run) gives 90.7 mW in all: the SRAMs 64.28 mW at their
+stated figures, and the standard cells 26.43 mW. The standard cells split as follows.
+
+=====================  =========  =============================================================
+Part                   mW         Comment
+=====================  =========  =============================================================
+Clock network          8.06       tree buffers, gate copies and wires
+Sequential             12.40      10.7 of it in the two banks' wide register groups
+Combinational          5.97
+Leakage                0.06       so Vt swapping is no lever at the typical corner
+Total                  26.43      target for Release 1.2: at most 22.5
+=====================  =========  =============================================================
+
+A register clocked in every cycle draws about 1.3 uW whether it loads or not (1.28 uW for a
+store register that holds). The banks' wide groups are enable flops behind the bank's clock
+gate, which is open in 96% of the clocks at the workload, so they take nearly every edge. The
+assembler's 593 registers draw only 0.1 mW because its gate works. The 1,717 hold delay cells
+draw 0.05 mW, so they matter for area and correlation, not power.
+
+Each group's load rate comes from the same activity (the fraction of clocks in which its enable
+is true, from the duty of the registers that form it, both banks alike within 1%). The saving
+is the clock share of each register, 1.28 uW, for every clock in which the group holds.
+
+==================================  =========  ===========  ==========  =======================
+Group (both banks)                  Registers  Power 1.1    Load rate   Expected saving
+==================================  =========  ===========  ==========  =======================
+``store`` entry 0                   1,168      1.68 mW      0.441       0.84 mW
+``store`` entry 1                   1,168      1.51 mW      0.037       1.44 mW
+``store`` entry 2                   1,168      1.49 mW      0.016       1.47 mW
+``store`` entry 3                   1,168      1.49 mW      0.000       1.50 mW
+loaded row (records, fields,        1,150      1.61 mW      0.445       0.82 mW
+position)
+result row (records, state,         1,214      1.74 mW      0.444       0.86 mW
+position)
+``queue``                           456        0.61 mW      0.45 to 1   0.29 mW at most, not gated
+Total                               7,036                               6.92 mW
+==================================  =========  ===========  ==========  =======================
+
+A store entry loads on a pop, when the entry takes its successor's vector, and in any clock in
+which a compute could fill it (a compute writes the first free entry whether or not it ends a
+flow, so that the late flow-end decision reaches only the valid bits). Entry 0 therefore loads
+with every compute (0.447 of clocks) while the store is empty, and entries 1 to 3 only on the
+rare pops and deep fills. The loaded row loads with every read that is not forwarded and the
+result row with every compute. The queue's entries load at every issue and push, and its enable
+would come from ``desc_valid`` through the 425 ps input budget and from the issue decision, so a
+gate there would buy at most 0.29 mW with the latest enable of all. It stays behind the bank gate.
+
+With 6.9 mW saved, the standard cells should draw about 19.5 mW. The enables also lose their
+hold multiplexers (about 5,600 cells of synthesis), which lowers combinational power and the
+floorplan's fit a little. Timing-driven growth, new gate copies and clock wires take some of it
+back; the target of 22.5 mW leaves 3 mW for that.
+
+We write the gates in the RTL, through ``ffe_clock_gate``, rather than let synthesis infer
+them. Inferred gates would need the gate cell freed in the synthesis script and hints for
+equivalence, and each would sit behind its bank's gate, so a gated register would see two gate
+stages and about 25 ps more insertion at SS. In the RTL every group's gate sits on ``clk``
+beside the bank gate and takes the bank gate's enable into its own (the group's load condition
+implies it, so the AND costs nothing), which keeps one gate stage on every clock path. The bank
+gate keeps the SRAMs and every register without a gate of its own, so the bank pipeline and the
+assembler still gate as a whole. Each gate's test enable is ``scan_en``, as on the other gates.
+
+There are six new gates a bank: one for each store entry, one for the loaded row and one for the
+result row, so 16 RTL gates in all. The tree splits each gate's registers by place into copies
+of at most 28 (see Clock tree), so a store entry of 584 registers gets 21 copies and the block
+about 12 more copies than before, from rounding. Every copy takes the test enable of its own
+registers, which lies on the ``scan_en`` tree. The floorplan and scan check fails on any clock
+gate, RTL gate or copy, whose test enable is not on that tree (without an odd inversion), and it
+has a failing case. The gates' enable paths are timed by sign-off's gating check. They start at
+registers (``compute_valid``, ``read_valid``, ``take_pending`` and the store's valid bits), with
+a few gates of logic.
 
 Power grid
 ----------
