@@ -330,9 +330,11 @@ picture: $(PNR_DIR)/spares.odb
 check-tests:
 	$(PYTHON) -m pytest -q model tests
 
+# With a final layout present, its clock gates' test enables are checked as well
 check-floorplan: $(PNR_DIR)/spares.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
-	  --placed $(PNR_DIR)/spares.def --chains $(PNR_DIR)/scan_chains.json
+	  --placed $(PNR_DIR)/spares.def --chains $(PNR_DIR)/scan_chains.json \
+	  $(if $(wildcard $(FINAL_DIR)/ffe.def),--final $(FINAL_DIR)/ffe.def)
 
 # Sign-off of constraints and taps on the placed design, and of the bench
 early: $(PNR_DIR)/place_global.odb

@@ -58,6 +58,10 @@ module ffe_bank
   logic gate_enable;
   logic rst_local_n;
 
+  logic loaded_gclk;
+  logic result_gclk;
+  logic loaded_load;
+
   logic [7:0] sweep_row;
   logic       sweep_write;
 
@@ -133,13 +137,18 @@ module ffe_bank
   records_t    result_records;
   logic [31:0] result_position;
 
-  ended_t                 store [STORE_DEPTH];
+  // Packed, because an array with a write clock for each entry is read as a memory that
+  // cannot be mapped to flops
+  ended_t [STORE_DEPTH-1:0] store;
   logic [STORE_DEPTH-1:0] store_valid;
   logic [STORE_DEPTH-1:0] store_tail;
   logic [STORE_DEPTH-1:0] store_free;
   logic                   store_push;
   logic                   store_pop;
   logic                   take_pending;
+  logic [STORE_DEPTH-1:0] store_load;
+  logic [STORE_DEPTH-1:0] store_shift;
+  logic [STORE_DEPTH-1:0] store_gclk;
 
   // clock gate, open while anything is in flight or about to change
   assign gate_enable = !rst_n || !rst_local_n || !sweep_done || in_valid || queue_valid[0] ||
@@ -406,11 +415,24 @@ module ffe_bank
       compute_dir <= read_dir;
       compute_end <= read_end;
     end
-    if (read_valid && !read_forward) begin
-      loaded_fields <= macro_state[62:32];
-      loaded_records <= macro_records;
-      loaded_position <= macro_position;
-    end
+  end
+
+  // The wide register groups load in under half the clocks at full rate, so each has a
+  // clock gate of its own. It sits beside the bank gate on clk, not behind it, to keep
+  // one gate on every clock path, and takes the bank gate's enable into its own.
+  assign loaded_load = read_valid && !read_forward;
+
+  ffe_clock_gate u_loaded_gate (
+    .clk     (clk),
+    .enable  (gate_enable && loaded_load),
+    .scan_en (scan_en),
+    .gclk    (loaded_gclk)
+  );
+
+  always_ff @(posedge loaded_gclk) begin
+    loaded_fields <= macro_state[62:32];
+    loaded_records <= macro_records;
+    loaded_position <= macro_position;
   end
 
   // compute (the stored timestamp and bit 63 are not needed here)
@@ -456,12 +478,17 @@ module ffe_bank
       result_dirty[v + 1] = |base_position[8 * v +: 8];
   end
 
-  always_ff @(posedge gclk) begin
-    if (compute_valid) begin
-      result_state <= next_state[62:0];
-      result_records <= merged_records;
-      result_position <= flow_end ? 32'd1 : {base_position[30:0], 1'b0};
-    end
+  ffe_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (gate_enable && compute_valid),
+    .scan_en (scan_en),
+    .gclk    (result_gclk)
+  );
+
+  always_ff @(posedge result_gclk) begin
+    result_state <= next_state[62:0];
+    result_records <= merged_records;
+    result_position <= flow_end ? 32'd1 : {base_position[30:0], 1'b0};
   end
 
   // flow-end store, head in entry 0
@@ -499,16 +526,25 @@ module ffe_bank
       store_valid <= {1'b0, store_valid[STORE_DEPTH-1:1]};
   end
 
+  // Each entry has its own gate. An entry takes the next one's vector on a pop, unless
+  // it is the tail and a compute fills it, and the compute's vector otherwise.
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store
-    always_ff @(posedge gclk) begin
-      if (store_pop) begin
-        if (compute_valid && store_tail[i])
-          store[i] <= end_vector;
-        else if (i < STORE_DEPTH - 1)
-          store[i] <= store[(i+1) % STORE_DEPTH];
-      end else if (compute_valid && store_free[i]) begin
+    assign store_shift[i] = store_pop && !(compute_valid && store_tail[i]) && i < STORE_DEPTH - 1;
+    assign store_load[i] = store_pop ? (compute_valid && store_tail[i]) || i < STORE_DEPTH - 1
+                                     : compute_valid && store_free[i];
+
+    ffe_clock_gate u_store_gate (
+      .clk     (clk),
+      .enable  (gate_enable && store_load[i]),
+      .scan_en (scan_en),
+      .gclk    (store_gclk[i])
+    );
+
+    always_ff @(posedge store_gclk[i]) begin
+      if (store_shift[i])
+        store[i] <= store[(i+1) % STORE_DEPTH];
+      else
         store[i] <= end_vector;
-      end
     end
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the floorplan, pins and scan chains of a placed ffe layout against the layout settings."""
+"""Check the floorplan, pins, scan chains and clock-gate test enables of a placed ffe layout against the layout settings."""
 
 import argparse
 import gzip
@@ -481,12 +481,46 @@ def check_chains(checks, settings, placed, chains_path):
                           f"chain {index} inverts {inversions} times, against its record")
 
 
+def check_gates(checks, settings, layout, label):
+    """Every clock gate but the spares takes its test enable from the scan enable tree."""
+    port = setting(settings, "scan_enable_port")
+    spare = re.compile(setting(settings, "spare_pattern"))
+    cells = {name: component["cell"] for name, component in layout["components"].items()}
+    net_of = {}
+    for net, terminals in layout["nets"].items():
+        for terminal in terminals:
+            net_of[terminal] = net
+
+    # Nets of the tree: the port's net and those behind buffers and inverters on it, each
+    # with its count of inversions
+    tree = {}
+    frontier = [(net_of.get(("PIN", port)), 0)]
+    while frontier:
+        net, inversions = frontier.pop()
+        if net is None or net in tree:
+            continue
+        tree[net] = inversions
+        for inst, pin in layout["nets"].get(net, []):
+            cell = cells.get(inst, "")
+            if pin == "A" and re.match(r"(BUF|HB|INV)", cell):
+                frontier.append((net_of.get((inst, "Y")), inversions + cell.startswith("INV")))
+    checks.expect(bool(tree), f"{label}: no net on the scan enable port {port}")
+
+    gates = sorted(name for name, cell in cells.items() if cell.startswith("ICG") and not spare.search(name))
+    checks.expect(bool(gates), f"{label}: no clock gate found")
+    off_tree = [f"{name} ({net_of.get((name, 'SE'), 'unconnected')})" for name in gates
+                if tree.get(net_of.get((name, "SE")), 1) % 2]
+    checks.expect(not off_tree, f"{label}: {len(off_tree)} of {len(gates)} clock gates take their test enable "
+                  f"from outside the {port} tree: {', '.join(off_tree[:5])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the detailed placement stage")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitch stage")
+    parser.add_argument("--final", help="DEF of the final layout, whose clock gates are checked too")
     arguments = parser.parse_args()
 
     checks = Checks()
@@ -503,6 +537,9 @@ def main():
         check_pins(checks, settings, placed)
         check_layers(checks, settings, placed)
         check_chains(checks, settings, placed, arguments.chains)
+        check_gates(checks, settings, placed, "placed")
+        if arguments.final:
+            check_gates(checks, settings, read_def(arguments.final, row_height), "final")
     except (Unreadable, OSError, KeyError) as error:
         print(f"FAIL: cannot check: {error}")
         print(f"check_floorplan: {checks.passed} passed, {len(checks.failures) + 1} failed")
