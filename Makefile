@@ -142,14 +142,37 @@ HANDOFF_VIEWS := ffe.gds ffe.v ffe.lef ffe.spef ffe_ss.lib ffe_tt.lib ffe_ff.lib
 HANDOFF_ENV = $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
 # Views of one final layout: $(call handoff_views,FINAL,HANDOFF)
+# A corner's timing view is the tool's model with its port arcs corrected, where it reads
+# a port better than the block, by the port slacks of scripts/try_views.tcl in every mode:
+# the block's as signed off against the model's with the budgets counted from the mean
+# clock arrival (scripts/correct_timing_view.py). The measurements stay in HANDOFF/timing.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+CELL_DERATES := $(foreach side,early late,$(shell awk '$$1 == "set_timing_derate" && $$2 == "-$(side)" \
+  && $$4 == "-cell_delay" && $$5 == "-net_delay" {print $$3}' constraints/ffe_clocks.sdc))
 define handoff_views
-	@mkdir -p $(2)
-	for corner in SS TT FF; do \
+	@mkdir -p $(2)/timing
+	for corner in $(HANDOFF_CORNERS); do \
 	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(1)) HANDOFF_DIR=$(abspath $(2)) VIEW_KIND=timing \
 	    VIEW_CORNER=$$corner $(PNR_CMD) flow/handoff.tcl > $(2)/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(2)/timing_$$corner.log; exit 1; }; \
 	done
-	for mode in func shift; do \
+	$(PYTHON) scripts/views_wrapper.py --lef $(2)/ffe.lef --out $(2)/timing/ffe_wrapper.v
+	for corner in $(HANDOFF_CORNERS); do \
+	  name=$$(echo $$corner | tr A-Z a-z); \
+	  for run in $(foreach mode,$(HANDOFF_MODES),block_view:$(mode) budgets_mean:$(mode)); do \
+	    trial=$${run%:*}; mode=$${run#*:}; log=$(2)/timing/$${trial}_$${mode}_$$corner.log; \
+	    $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(1)) HANDOFF_DIR=$(abspath $(2)) \
+	      BUILD_DIR=$(abspath $(2))/timing TRIAL_DIR=$(abspath $(2))/timing WRAPPER=$(abspath $(2))/timing/ffe_wrapper.v \
+	      VIEW_LIBERTY=$(abspath $(2))/timing/ffe_$${name}_model.lib VIEW_TRIAL=$$trial VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      $(PNR_CMD) scripts/try_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
+	  $(PYTHON) scripts/correct_timing_view.py --model $(2)/timing/ffe_$${name}_model.lib \
+	    $(foreach mode,$(HANDOFF_MODES),--ports $(2)/timing/block_view_$(mode)_$${name}.txt \
+	      $(2)/timing/budgets_mean_$(mode)_$${name}.txt) \
+	    --derate $(CELL_DERATES) --out $(2)/ffe_$${name}.lib --table $(2)/timing/corrections_$${name}.txt || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
 	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(1)) HANDOFF_DIR=$(abspath $(2)) VIEW_KIND=sdc \
 	    VIEW_MODE=$$mode $(PNR_CMD) flow/handoff.tcl > $(2)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(2)/sdc_$$mode.log; exit 1; }; \
@@ -165,20 +188,24 @@ handoff: $(FINAL_DIR)/ffe.gds
 	$(call handoff_views,$(FINAL_DIR),$(HANDOFF_DIR))
 
 # The hand-off views as a user reads them: in a wrapper between flops, and with the
-# block's budgets, against the block's own boundary slacks on its layout
+# block's budgets, against the block's own boundary slacks on its layout, in both modes.
+# It fails where a view reads a port better than the block, or over 15 ps worse.
 TRIAL_DIR := $(BUILD)/try_views
 TRIAL_ENV = $(HANDOFF_ENV) BUILD_DIR=$(abspath $(TRIAL_DIR)) TRIAL_DIR=$(abspath $(TRIAL_DIR)) \
   WRAPPER=$(abspath $(TRIAL_DIR))/ffe_wrapper.v
 try-views:
 	@mkdir -p $(TRIAL_DIR)
+	rm -f $(TRIAL_DIR)/*.txt
 	$(PYTHON) scripts/views_wrapper.py --lef $(HANDOFF_DIR)/ffe.lef --out $(TRIAL_DIR)/ffe_wrapper.v
-	for trial in wrapper budgets block block_view budgets_mean; do \
+	for run in wrapper:func $(foreach mode,$(HANDOFF_MODES),$(foreach trial,budgets block block_view budgets_mean,$(trial):$(mode))); do \
+	  trial=$${run%:*}; mode=$${run#*:}; \
 	  for corner in SS FF; do \
-	    $(TRIAL_ENV) VIEW_TRIAL=$$trial VIEW_CORNER=$$corner $(PNR_CMD) scripts/try_views.tcl \
-	      > $(TRIAL_DIR)/$${trial}_$$corner.log 2>&1 || { tail -20 $(TRIAL_DIR)/$${trial}_$$corner.log; exit 1; }; \
+	    log=$(TRIAL_DIR)/$${trial}_$${mode}_$$corner.log; \
+	    $(TRIAL_ENV) VIEW_TRIAL=$$trial VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_CMD) scripts/try_views.tcl \
+	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  done; \
 	done
-	$(PYTHON) scripts/compare_views.py --dir $(TRIAL_DIR)
+	$(PYTHON) scripts/compare_views.py --dir $(TRIAL_DIR) --modes $(HANDOFF_MODES)
 
 # A whole build from synthesis to GDS, the project's own checks, the hand-off views and
 # the sign-off run. Every check runs even after one has failed; the target fails if any did.

@@ -6,23 +6,28 @@ set view_kind [setting_from_env VIEW_KIND timing]
 set handoff_dir [file normalize [setting_from_env HANDOFF_DIR $repo_dir/build/handoff]]
 file mkdir $handoff_dir
 read_db [file join $final_dir ffe.odb]
+
+# Liberty of one corner a session, since with several loaded the fast view takes
+# the slow corner's clock-to-output. The wire values are set after the libraries, as
+# in every stage. Set before them, the extraction cut the wires into 1,121,627 pieces in
+# place of the block's 869,975, and the latest clock sink came 10 ps (SS) and 11 ps (FF)
+# earlier than in the block's own timing.
+set corner [expr {$view_kind eq "timing" ? [setting_from_env VIEW_CORNER SS] : $timing_corner}]
+read_libraries [list $corner]
 set_stack_rc
 set ::clock_tree_built 1
 
-# Liberty of one corner a session, since with several loaded the fast view takes
-# the slow corner's clock-to-output; the slow session also writes the LEF abstract
-# and the parasitics
+# The model as the tool writes it, which the Makefile corrects at the ports into the
+# corner's view, and in the slow session the LEF abstract and the parasitics. The
+# board-side driver stays out of the timing view (see the port constraints).
 if {$view_kind eq "timing"} {
-  set corner [setting_from_env VIEW_CORNER SS]
-  read_libraries [list $corner]
-
-  # The board-side driver stays out of the timing view (see the port constraints)
+  set name [string tolower $corner]
   set ::timing_view 1
   read_constraints
   require_file $extraction_rules
   extract_parasitics -ext_model_file $extraction_rules -for_timing
-  write_timing_model -library_name ffe_[string tolower $corner] -cell_name ffe \
-    [file join $handoff_dir ffe_[string tolower $corner].lib]
+  file mkdir [file join $handoff_dir timing]
+  write_timing_model -library_name ffe_$name -cell_name ffe [file join $handoff_dir timing ffe_${name}_model.lib]
   if {$corner eq $timing_corner} {
     # The clock ports are marked as clocks in the abstract
     foreach port {clk pclk} {
@@ -36,7 +41,6 @@ if {$view_kind eq "timing"} {
 } elseif {$view_kind eq "sdc"} {
   set mode [setting_from_env VIEW_MODE func]
   set sdc_file [file normalize $repo_dir/constraints/ffe_$mode.sdc]
-  read_libraries
   read_constraints
   write_sdc -map_hpins [file join $handoff_dir ffe_$mode.sdc]
 } else {

@@ -1,38 +1,94 @@
 # Boundary slacks of the hand-off views in a wrapper, or of the block on its final layout
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 set trial $::env(VIEW_TRIAL)
 set corner $::env(VIEW_CORNER)
-set script_dir [file dirname [file normalize [info script]]]
-set repo_dir [file dirname $script_dir]
+set mode [setting_from_env VIEW_MODE func]
+set sdc_file [file normalize $repo_dir/constraints/ffe_$mode.sdc]
 set trial_dir [file normalize $::env(TRIAL_DIR)]
 file mkdir $trial_dir
 
-# Interface groups: name, direction, ports
-set groups {
-  desc_in input {desc_valid desc_data[*]}
-  desc_ready output {desc_ready}
-  exp_out output {exp_valid exp_data[*]}
-  exp_ready input {exp_ready}
-  apb_in input {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
-  apb_out output {apb_prdata[*] apb_pready apb_pslverr}
-  reset input {rst_n}
-  scan_in input {scan_en scan_in[*]}
-  scan_out output {scan_out[*]}
+# Port budgets counted from each clock's mean arrival at the block's registers, as the
+# integration notes give them to the chip: the SDC's reference register is dropped and
+# each port delay moves by the mean
+proc count_budgets_from_mean {means} {
+  set ::budget_means $means
+  rename set_input_delay sdc_set_input_delay
+  rename set_output_delay sdc_set_output_delay
+  proc set_input_delay {args} { sdc_set_input_delay {*}[budget_from_mean 1 $args] }
+  proc set_output_delay {args} { sdc_set_output_delay {*}[budget_from_mean -1 $args] }
+}
+
+proc budget_from_mean {sign arguments} {
+  set index [lsearch -exact $arguments -reference_pin]
+  if {$index >= 0} {
+    set arguments [lreplace $arguments $index [expr {$index + 1}]]
+  }
+  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+  set shift [expr {$sign * [dict get $::budget_means $clock]}]
+  foreach option {-max -min} {
+    set index [lsearch -exact $arguments $option]
+    if {$index >= 0} {
+      lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] + $shift}]
+    }
+  }
+  return $arguments
+}
+
+# Worst setup and hold slack of every signal port in ps, as lines "setup PORT SLACK"
+# and "hold PORT SLACK", with none where nothing is timed. With an instance its pins
+# stand in for the ports: inputs are timed up to the pin, outputs through it.
+proc port_slack_lines {{instance ""}} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  if {$instance eq ""} {
+    set objects [get_ports *]
+  } else {
+    set objects [get_pins -of_objects [get_cells $instance]]
+  }
+  set lines {}
+  foreach object $objects {
+    set name [get_full_name $object]
+    if {$instance ne ""} {
+      set name [string range $name [string length $instance/] end]
+    }
+    if {$name in $clock_ports} {
+      continue
+    }
+    if {$instance eq ""} {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+    }
+    set input [expr {[get_property $object direction] eq "input"}]
+    if {$instance eq ""} {
+      set selection [list [expr {$input ? "-from" : "-to"}] $object]
+    } else {
+      set selection [list [expr {$input ? "-to" : "-through"}] $object]
+    }
+    foreach side {max min} check {setup hold} {
+      set paths [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        lappend lines "$check $name none"
+      } else {
+        lappend lines [format "%s %s %.2f" $check $name [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+  return [lsort -dictionary $lines]
 }
 
 if {$trial in {wrapper budgets budgets_mean}} {
-  set platform_dir $::env(FLOW_HOME)/platforms/asap7
   set handoff_dir [file normalize $::env(HANDOFF_DIR)]
   read_lef $::env(TECH_LEF)
   foreach flavor {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   }
   read_lef $handoff_dir/ffe.lef
-  read_liberty $handoff_dir/ffe_[string tolower $corner].lib
+  read_liberty [setting_from_env VIEW_LIBERTY $handoff_dir/ffe_[string tolower $corner].lib]
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
   read_verilog [file normalize $::env(WRAPPER)]
 } elseif {$trial in {block block_view}} {
-  source $repo_dir/flow/common.tcl
   read_db [file join $final_dir ffe.odb]
   read_libraries [list $corner]
   set_stack_rc
@@ -56,18 +112,20 @@ if {$trial eq "wrapper"} {
 if {$trial eq "budgets"} {
   link_design ffe_through
   set ::timing_view 1
-  read_sdc $repo_dir/constraints/ffe_func.sdc
+  read_sdc $sdc_file
 }
 
 # The same as a chip with its tree built sees it: each budget counted from the block's mean
 # clock arrival, as the integration notes give it. A wrapper has no registers of the block,
 # so the SDC's reference falls back to the clock edge at the pin, and each port delay is
-# moved by the mean here.
+# moved by the mean that the block_view trial measured.
 if {$trial eq "budgets_mean"} {
   link_design ffe_through
   set ::timing_view 1
   set means [dict create]
-  set file [open [file join $trial_dir block_view_[string tolower $corner].txt]]
+  set report [file join $trial_dir block_view_${mode}_[string tolower $corner].txt]
+  require_file $report
+  set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^mean_arrival (\S+) (\S+)$} $line -> clock mean]} {
       dict set means $clock $mean
@@ -75,26 +133,14 @@ if {$trial eq "budgets_mean"} {
   }
   close $file
   if {[dict size $means] != 2} {
-    error "no mean clock arrivals in the block_view report at $corner"
+    error "no mean clock arrivals in $report"
   }
-  proc shifted {sign arguments} {
-    set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
-    set shift [expr {$sign * [dict get $::means $clock]}]
-    foreach option {-max -min} {
-      set index [lsearch -exact $arguments $option]
-      if {$index >= 0} {
-        lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] + $shift}]
-      }
-    }
-    return $arguments
-  }
-  rename set_input_delay block_set_input_delay
-  rename set_output_delay block_set_output_delay
-  proc set_input_delay {args} { block_set_input_delay {*}[shifted 1 $args] }
-  proc set_output_delay {args} { block_set_output_delay {*}[shifted -1 $args] }
-  read_sdc $repo_dir/constraints/ffe_func.sdc
+  count_budgets_from_mean $means
+  read_sdc $sdc_file
   # The clock reaches the block's pin at the edge, and the view's clock-tree arcs carry
-  # the insertion from there, as at a chip whose tree is built
+  # the insertion from there, as at a chip whose tree is built. The SDC's cell derate
+  # scales the view's clock-to-output arcs, which the tool writes without it, as the
+  # chip's own derate will.
   set_propagated_clock [all_clocks]
 }
 
@@ -108,36 +154,16 @@ if {$trial in {block block_view}} {
   extract_parasitics -ext_model_file $extraction_rules -for_timing
 }
 
-# Worst slack of each group
-proc worst_slack {side selection} {
-  set paths [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return none
-  }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-
-set lines [list "# Written by scripts/try_views.tcl, trial $trial at $corner"]
-foreach {name direction patterns} $groups {
-  if {$trial eq "wrapper"} {
-    set pins [get_pins [lmap pattern $patterns { string cat u_ffe/ $pattern }]]
-    set selection [expr {$direction eq "input" ? [list -to $pins] : [list -through $pins]}]
-  } else {
-    set ports [get_ports $patterns]
-    set selection [expr {$direction eq "input" ? [list -from $ports] : [list -to $ports]}]
-  }
-  foreach side {max min} check {setup hold} {
-    lappend lines "$check $name [worst_slack $side $selection]"
-  }
-}
+set lines [list "# Written by scripts/try_views.tcl, trial $trial in $mode mode at $corner"]
 if {$trial in {block block_view}} {
   foreach clock {clk pclk} {
-    lappend lines [format "mean_arrival %s %.1f" $clock [mean_clock_arrival $clock]]
+    lappend lines [format "mean_arrival %s %.2f" $clock [mean_clock_arrival $clock]]
   }
 }
+set lines [concat $lines [port_slack_lines [expr {$trial eq "wrapper" ? "u_ffe" : ""}]]]
 
-set path [file join $trial_dir ${trial}_[string tolower $corner].txt]
+set path [file join $trial_dir ${trial}_${mode}_[string tolower $corner].txt]
 set file [open $path w]
 puts $file [join $lines "\n"]
 close $file
-puts [join $lines "\n"]
+puts "[llength $lines] lines written to $path"
