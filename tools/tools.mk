@@ -9,6 +9,10 @@ PYTHON ?= python3
 
 # Layout scripts run as: $(PNR_CMD) flow/STAGE.tcl
 PNR_CMD ?= $(LAYPNR) -no_init -no_splash -exit
+# Hold repair options of laypnr's own, for flow/route_eco.tcl. Without
+# -hold_missed_only it also pads ends that meet the margin, by up to about as
+# much again: 1,290 of 1,700 delay cells at a 13 ps margin.
+PNR_HOLD_REPAIR_ARGS ?= -hold_missed_only
 
 # Settings
 BUILD ?= build
