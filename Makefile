@@ -24,6 +24,10 @@ PNR_ENV := BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(SYNTH_DIR)/ffe.v)
   TECH_LEF=$(abspath $(STACK_LEF)) STACK_DIR=$(abspath $(STACK_DIR)) \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) SDC_FILE=$(abspath $(FUNC_SDC))
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+# Routed layouts are extracted by OpenROAD, with sign-off's engine and rules.
+# The layout tool's own extraction read hold at FF up to 4 ps better than
+# sign-off, with every option it has.
+EXTRACT_CMD ?= openroad -no_init -no_splash -exit
 
 .PHONY: all ci test model bench early check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
 
@@ -70,15 +74,39 @@ $(eval $(call stage_rule,spares,place_detail))
 $(eval $(call stage_rule,cts,spares,$(LAYOUT_THREADS)))
 $(eval $(call stage_rule,route_global,cts,$(LAYOUT_THREADS)))
 $(eval $(call stage_rule,route_detail,route_global,$(ROUTE_THREADS)))
-$(eval $(call stage_rule,route_eco,route_detail,$(ROUTE_THREADS)))
 
-# Fill and the final views: layout, netlist and report
-$(eval $(call inputs,finish,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/route_eco.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+# Hold repair on the routed layout, on sign-off's extraction of it (flow/extract.tcl)
+$(eval $(call inputs,route_eco,$(FLOW_COMMON) flow/route_eco.tcl flow/extract.tcl $(PNR_DIR)/route_detail.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(SUM_DIR)/route_eco.sum: $(PNR_DIR)/route_detail.odb
+$(PNR_DIR)/route_eco.odb: $(SUM_DIR)/route_eco.sum
+	$(PNR_ENV) THREADS=1 EXTRACT_DEF=$(abspath $(PNR_DIR))/route_detail.def EXTRACT_SPEF=$(abspath $(PNR_DIR))/route_detail.spef \
+	  $(EXTRACT_CMD) flow/extract.tcl > $(PNR_DIR)/route_detail_extract.log 2>&1 || { tail -30 $(PNR_DIR)/route_detail_extract.log; exit 1; }
+	$(PNR_ENV) THREADS=$(ROUTE_THREADS) HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)" $(PNR_CMD) flow/route_eco.tcl > $(PNR_DIR)/route_eco.log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/route_eco.log; exit 1; }
+
+# Fill and the final views: layout, netlist and report. The final wires are
+# extracted as for the hold repair, and each mode is timed at each corner in
+# a session of its own, as sign-off does.
+FINAL_CORNERS := SS TT FF
+FINISH_SCRIPTS := flow/finish.tcl flow/extract.tcl flow/finish_timing.tcl
+$(eval $(call inputs,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(PNR_DIR)/route_eco.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
 $(SUM_DIR)/finish.sum: $(PNR_DIR)/route_eco.odb
 $(FINAL_DIR)/ffe.odb: $(SUM_DIR)/finish.sum
 	@mkdir -p $(FINAL_DIR)
 	$(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/finish.log; exit 1; }
+	$(PNR_ENV) THREADS=1 FINAL_DIR=$(abspath $(FINAL_DIR)) $(EXTRACT_CMD) flow/extract.tcl > $(PNR_DIR)/finish_extract.log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/finish_extract.log; rm -f $@; exit 1; }
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  mode=$$(basename $$sdc .sdc | sed 's/^ffe_//'); \
+	  for corner in $(FINAL_CORNERS); do \
+	    name=finish_$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	    $(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) SDC_FILE=$(abspath .)/$$sdc \
+	      TIMING_CORNER=$$corner $(PNR_CMD) flow/finish_timing.tcl > $(PNR_DIR)/$$name.log 2>&1 \
+	      || { tail -30 $(PNR_DIR)/$$name.log; rm -f $@; exit 1; }; \
+	    cat $(PNR_DIR)/$$name.rpt >> $(PNR_DIR)/finish.rpt; \
+	  done; \
+	done
 
 # GDS: the final DEF's wiring with the kit's cell layouts; the fakeram and
 # fakeregfile macros have none in the kit
@@ -106,22 +134,28 @@ gds: $(FINAL_DIR)/ffe.gds
 	@cat $(PNR_DIR)/finish.rpt
 	$(PYTHON) scripts/check_top_layer.py $(FINAL_DIR)/ffe.gds
 
-# The project's own layout checks: clock tree in both modes, SLVT share
+# The project's own layout checks: clock tree in both modes, SLVT share. The
+# insertion target of Release 1.2 (320 ps) is tighter than the specification's
+# 350 ps, which it implies.
 LAYOUT_CHECK_DIR ?= $(FINAL_DIR)
+CLOCK_INSERTION_TARGET ?= 320
 check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 	@status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) LAYOUT=$(abspath $(LAYOUT_CHECK_DIR))/ffe.odb SDC_FILE=$(abspath .)/$$sdc \
-	    $(PNR_CMD) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_TARGET) $(PNR_CMD) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
 	  grep -E '^(mode|ffe_|FAIL|PASS|clock slew|ERROR)' $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log; \
 	done; \
 	$(PYTHON) scripts/check_slvt.py $(LAYOUT_CHECK_DIR)/ffe.def || status=1; \
 	exit $$status
 
 # Hold delay cells of the final layout by endpoint class, mode and corner, and the
-# worst endpoints of each mode
+# worst endpoints of each mode. The cells are judged against the 10 ps that the chip
+# is promised at FF (the flow's margin less its measured gap to sign-off), and the
+# target fails when there are over 1.2 times as many as that needs.
 HOLD_DIR := $(BUILD)/hold
-HOLD_MARGIN := $(shell awk '$$1 == "set" && $$2 == "hold_margin" {print $$3}' flow/settings.tcl)
+HOLD_MARGIN := 10
+HOLD_CELL_RATIO := 1.2
 hold-report: $(FINAL_DIR)/ffe.odb
 	@mkdir -p $(HOLD_DIR)
 	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
@@ -129,7 +163,8 @@ hold-report: $(FINAL_DIR)/ffe.odb
 	    SDC_FILE=$(abspath .)/$$sdc $(PNR_CMD) scripts/hold_paths.tcl > $(HOLD_DIR)/$$(basename $$sdc .sdc).log 2>&1 \
 	    || { tail -20 $(HOLD_DIR)/$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
-	$(PYTHON) scripts/hold_breakdown.py $(HOLD_DIR) --hold-margin $(HOLD_MARGIN) --json $(HOLD_DIR)/breakdown.json \
+	$(PYTHON) scripts/hold_breakdown.py $(HOLD_DIR) --hold-margin $(HOLD_MARGIN) --max-ratio $(HOLD_CELL_RATIO) \
+	  --json $(HOLD_DIR)/breakdown.json \
 	  > $(HOLD_DIR)/breakdown.txt; status=$$?; cat $(HOLD_DIR)/breakdown.txt; exit $$status
 	@cat $(HOLD_DIR)/func_worst.txt $(HOLD_DIR)/shift_worst.txt
 

@@ -230,12 +230,19 @@ proc check_macros {} {
   return [llength $boxes]
 }
 
-# Setup and hold slack, negative sums and clock latency at each corner, in ps
-proc corner_timing_lines {} {
+# Setup and hold slack, negative sums and clock latency at each corner, in ps.
+# A session of one corner has one scene, whatever its name; a mode, where
+# given, goes into the figures' names.
+proc corner_timing_lines {{corners {}} {mode ""}} {
   global timing_corners
+  if {$corners eq ""} {
+    set corners $timing_corners
+  }
+  set scenes [lmap scene [sta::scenes] {$scene name}]
   set lines {}
-  foreach corner $timing_corners {
-    set scene [string tolower $corner]
+  foreach corner $corners {
+    set scene [expr {[llength $scenes] == 1 ? [lindex $scenes 0] : [string tolower $corner]}]
+    set label [expr {$mode eq "" ? $corner : "${mode}_$corner"}]
     foreach {side name} {max setup min hold} {
       set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
       set failing [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
@@ -244,13 +251,13 @@ proc corner_timing_lines {} {
       foreach path $failing {
         set total [expr {$total + [get_property $path slack]}]
       }
-      lappend lines [format "%s_%s_worst_slack_ps %.1f" $name $corner [get_property $worst slack]]
-      lappend lines [format "%s_%s_tns_ps %.1f" $name $corner $total]
-      lappend lines [format "%s_%s_failing_endpoints %d" $name $corner [llength $failing]]
+      lappend lines [format "%s_%s_worst_slack_ps %.1f" $name $label [get_property $worst slack]]
+      lappend lines [format "%s_%s_tns_ps %.1f" $name $label $total]
+      lappend lines [format "%s_%s_failing_endpoints %d" $name $label [llength $failing]]
     }
     with_output_to_variable text [list report_clock_latency -clock clk -scenes $scene -digits 1]
     if {[regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> early late]} {
-      lappend lines "clock_latency_${corner}_ps $early $late"
+      lappend lines "clock_latency_${label}_ps $early $late"
     } else {
       error "no clock latency at corner $corner"
     }

@@ -61,13 +61,20 @@ proc copy_gate {gate master name points} {
     $iterm connect $net
   }
   # The test enable comes from the scan enable tree of the group's own
-  # registers, so that no enable net takes hundreds of loads.
+  # registers, so that no enable net takes hundreds of loads. Of their nets
+  # the one with the fewest test-enable loads is taken, since each net of
+  # the tree is already near its fanout limit.
   set scan_enable [[$gate findITerm SE] getNet]
+  set fewest ""
   foreach point $points {
     set enable [[[lindex $point 2] getInst] findITerm SE]
-    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    set loads [llength [lsearch -all [lmap iterm [[$enable getNet] getITerms] {[$iterm getMTerm] getName}] SE]]
+    if {$fewest eq "" || $loads < $fewest} {
+      set fewest $loads
       set scan_enable [$enable getNet]
-      break
     }
   }
   [$copy findITerm SE] connect $scan_enable

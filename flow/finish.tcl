@@ -1,10 +1,9 @@
-# Fill, final views and sign-off figures
+# Fill and final views; extraction and timing follow in sessions of their own
+# (flow/extract.tcl, flow/finish_timing.tcl)
 
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage route_eco
-read_libraries $limit_corners
-set_stack_rc
 set block [ord::get_db_block]
 
 # Fill
@@ -18,13 +17,6 @@ file mkdir $final_dir
 write_db [file join $final_dir ffe.odb]
 write_def [file join $final_dir ffe.def]
 write_verilog -remove_cells [concat $filler_cells [list $tap_cell]] [file join $final_dir ffe.v]
-
-# Timing on extracted wires
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints
-require_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 # Router violations and core use
 set violations 0
@@ -41,50 +33,6 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([to_um [$core dx]] * [to_um [$core dy]])}]
 
-# Slew and load limits of Liberty at each corner
-# scan_en is freed, as for repair, so that its tree has slews. The stage
-# fails on any pin over its limit. The final views stay behind for a look
-# but are renamed, so that the next build runs this stage again.
-set limit_lines {}
-set over_limits 0
-unset_case_analysis [get_ports $scan_enable_port]
-foreach corner $limit_corners {
-  set scene [string tolower $corner]
-  set path [stage_file finish_limits_$scene rpt]
-  report_check_types -max_slew -max_capacitance -violators -corner $scene -no_line_splits > $path
-  require_file $path
-  set counts [dict create slew 0 capacitance 0]
-  set kind ""
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^max (slew|capacitance)\s*$} $line -> heading]} {
-      set kind $heading
-    } elseif {[string match "*(VIOLATED)*" $line]} {
-      if {$kind eq ""} {
-        error "unread line in $path: $line"
-      }
-      dict incr counts $kind
-    }
-  }
-  close $file
-  dict for {kind count} $counts {
-    lappend limit_lines "${kind}_${corner}_pins_over $count"
-    incr over_limits $count
-  }
-}
-set_case_analysis 0 [get_ports $scan_enable_port]
-
 write_report finish [concat [cell_lines] [list \
   [format "utilization_pct %.1f" $utilization] \
-  "router_violations $violations" \
-  "parasitics extracted"] \
-  $limit_lines \
-  [corner_timing_lines]]
-
-if {$over_limits > 0} {
-  foreach ext {odb def v} {
-    set view [file join $final_dir ffe.$ext]
-    file rename -force $view $view.over_limits
-  }
-  error "$over_limits pins over their slew or load limits (see [stage_file finish_limits_* rpt])"
-}
+  "router_violations $violations"]]

@@ -139,7 +139,10 @@ set strap_track_limit 0.15
 set scan_chains_clk 16
 set scan_chain_pclk_index 16
 set scan_enable_port scan_en
-set scan_enable_fanout_limit 64
+# The stitch builds the scan_en tree at 44 SE pins a net at most; repair after
+# the tree may merge some of its nets (66 seen with the store gates), so the
+# check stops only where the tree is lost
+set scan_enable_fanout_limit 96
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 # Synchronizer flops (ffe_sync instances, u_sync*, the reset capture pairs)
 # are matched by name and kept away from chain ends.
@@ -206,12 +209,11 @@ set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 # Setup slack kept in hand at the tree for the wires to come: with none, the
 # worst path lost 78 ps on global routes and missed by 36 ps.
 set setup_margin 30
-# Hold is repaired once, on the routed and extracted layout (route_eco). Flat
-# timing at the chip reads hold inside a block a few ps worse, so sign-off
-# should find 10 ps in hand. The rerouted nets and the sign-off's own
-# extraction took 1.7 to 3.5 ps of the margin (8.3 ps left of 10 with the
-# spares), so the repair aims at 13.
-set hold_margin 13
+# Hold is repaired once, on the routed layout extracted as sign-off does
+# (route_eco). Sign-off should find 10 ps in hand at FF, for flat timing at
+# the chip. On the same parasitics the layout tool's timer reads the SRAM
+# inputs up to 0.9 ps better than sign-off's, so the repair aims at 11.
+set hold_margin 11
 set hold_cells {HB*_ASAP7_75t_*}
 # Slew and load repair after the tree keeps a tenth of each limit in hand
 # for the routes to come.

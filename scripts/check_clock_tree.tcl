@@ -55,7 +55,11 @@ rename set_max_transition_of_sdc set_max_transition
 if {[llength [get_clocks -quiet $clock_name]] == 0} {
   give_up "the constraints create no clock $clock_name"
 }
-if {$routed} {
+set spef_file [file rootname $layout].spef
+if {$routed && [file exists $spef_file]} {
+  read_spef $spef_file
+  set parasitics "extracted, read from [file tail $spef_file]"
+} elseif {$routed} {
   require_file $extraction_rules
   extract_parasitics -ext_model_file $extraction_rules -for_timing
   set parasitics extracted

@@ -144,7 +144,9 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--corners", default="ss,ff")
-    parser.add_argument("--hold-margin", type=float, required=True, help="the flow's hold margin (ps)")
+    parser.add_argument("--hold-margin", type=float, required=True, help="the hold margin judged (ps)")
+    parser.add_argument("--max-ratio", type=float,
+                        help="fail when the delay cells outnumber those needed for the margin by more than this")
     parser.add_argument("--json", type=Path, help="write the figures here as well")
     args = parser.parse_args()
 
@@ -210,6 +212,7 @@ def main():
     margin_only = collections.Counter()
     not_needed = collections.Counter()
     by_master = collections.Counter()
+    for_margin = set()
     for cell_name, cell in cells.items():
         classes = sorted({endpoint_class[endpoint] for endpoint in cell["endpoints"]},
                          key=CLASSES.index)
@@ -230,6 +233,8 @@ def main():
                     untimed[(cls, mode, corner)] += 1
                     continue
                 bare = through["slack"] - through["delay"]
+                if bare < args.hold_margin:
+                    for_margin.add(cell_name)
                 if bare < 0:
                     needed[(cls, mode, corner)] += 1
                 elif bare < args.hold_margin:
@@ -257,8 +262,15 @@ def main():
                 line += f"  {needed[key]:>5} {margin_only[key]:>5} {not_needed[key]:>5} {untimed[key]:>4}"
         print(line)
 
+    # Cells needed for the margin in some mode and corner, against all
+    ratio = total / len(for_margin) if for_margin else math.inf
+    print()
+    print(f"cells needed for {args.hold_margin:g} ps in some mode and corner: {len(for_margin)} of {total}"
+          f" (ratio {ratio:.2f})")
+
     # Causes: skew and library hold time at the endpoints, at each corner
-    figures = {"cells": total, "by_class": dict(counts), "by_master": dict(by_master), "endpoints": {}}
+    figures = {"cells": total, "by_class": dict(counts), "by_master": dict(by_master), "endpoints": {},
+               "needed_for_margin": len(for_margin), "ratio": ratio if for_margin else None}
     print()
     print("endpoints by class: count, median skew (capture less launch), median library hold time,")
     print("share on one leaf net, share behind one clock gate, median bare slack (ps)")
@@ -293,6 +305,10 @@ def main():
     figures["margin_only"] = {f"{c}_{m}_{k}": v for (c, m, k), v in margin_only.items()}
     if args.json:
         args.json.write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
+    if args.max_ratio is not None and total > 0 and ratio > args.max_ratio:
+        print(f"FAIL: {total} delay cells, {ratio:.2f} times the {len(for_margin)} needed for "
+              f"{args.hold_margin:g} ps, over {args.max_ratio:g}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

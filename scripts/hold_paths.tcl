@@ -1,7 +1,7 @@
 # Hold paths through the delay cells of a layout, for scripts/hold_breakdown.py
 #
-# Reads LAYOUT (a database) with SDC_FILE (one mode), extracts the wires and
-# writes into HOLD_DIR:
+# Reads LAYOUT (a database) with SDC_FILE (one mode), with its extraction
+# (LAYOUT's name with .spef) where there is one, and writes into HOLD_DIR:
 #   hold_cells.txt        one line per delay cell that hold repair inserted: cell, master, then each
 #                         endpoint it feeds (through buffers, inverters and
 #                         further delay cells) as kind:name
@@ -29,13 +29,22 @@ read_db $layout
 read_libraries $timing_corners
 set_stack_rc
 set block [ord::get_db_block]
-# As in the flow: a first estimate keeps the library's one-time messages out
-# of the constraints' log.
+# The final layout's own extraction, as sign-off's, is read where it lies
+# beside the database, ahead of the constraints as in the flow's final timing
+# A first estimate keeps the library's one-time messages out of the
+# constraints' log.
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints
-require_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+set spef_file [file rootname $layout].spef
+if {[file exists $spef_file]} {
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_constraints
+} else {
+  set ::clock_tree_built 1
+  read_constraints
+  require_file $extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+}
 
 # Delay cells: what hold repair inserted, by the names it gives (hold1,
 # hold2, ...). Setup repair may also take a delay-cell master as a buffer

@@ -68,3 +68,30 @@ reason = "four-phase requests and acknowledges of the configuration transfer and
 scheme = "qualified"
 from = ["u_cdc.cfg_hold", "u_apb.cnt_sel", "u_cdc.cnt_snapshot"]
 reason = "held while the request or acknowledge that a synchronizer carries is high"
+
+# Release 1.2's own targets, beside the specification's
+[[goal]]
+figure = "stdcell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.5
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010

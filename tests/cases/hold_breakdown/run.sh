@@ -37,5 +37,18 @@ cp -r $cases/good "$out/missing"
 rm "$out/missing/func_ss.json"
 expect 1 "$out/missing" "missing .*func_ss.json"
 
+# More delay cells than the margin needs, against a bound below one
+python3 scripts/hold_breakdown.py $cases/good --modes func --corners ss,ff --hold-margin 6 --max-ratio 0.5 \
+  >"$out/ratio.log" 2>&1
+got=$?
+if [ "$got" -eq 1 ] && grep -q "^FAIL: .* times the .* needed for 6 ps, over 0.5$" "$out/ratio.log"; then
+  passed=$((passed + 1))
+  echo "ok   exit 1: ratio over its bound"
+else
+  failed=$((failed + 1))
+  echo "FAIL exit $got, expected 1 with the ratio's finding: ratio"
+  sed 's/^/     /' "$out/ratio.log" | tail -3
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
