@@ -194,6 +194,23 @@ foreach kind [lsort [array names by_kind]] {
 }
 close $channel
 
+# Clock gates and the registers each one clocks
+set channel [open $out/clock_gates.txt w]
+set gated 0
+foreach cell [lsort [lmap gate [get_cells -hierarchical *u_icg] {get_full_name $gate}]] {
+  set net [get_nets -of_objects [get_pins $cell/GCLK]]
+  set registers 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[string match DFF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr registers
+    }
+  }
+  incr gated $registers
+  puts $channel [format "%-50s %5d" $cell $registers]
+}
+puts $channel "gates [llength [get_cells -hierarchical *u_icg]], gated registers $gated"
+close $channel
+
 # Equivalence job against the RTL reference. eqcheck runs in the folder above
 # out (its real path), with the inputs one folder below it.
 set below [file tail [file normalize $out]]

@@ -62,6 +62,7 @@ $(SYNTH_DIR)/ffe.v: tools/synth.tcl $(wildcard $(DESIGN_JSON)) $(RTL_FILES) $(wi
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_counts.txt
+	@tail -n 1 $(SYNTH_DIR)/clock_gates.txt
 
 # Equivalence of the synthesized netlist with the RTL. eqcheck takes no path
 # through a link and no input in its working folder, so it runs in the real
