@@ -252,7 +252,9 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL_DIR)/ffe.v CHAINS=$(PNR_DIR)/scan_chains_cts.json || status=1; \
 	$(MAKE) --no-print-directory control-x NETLIST=$(FINAL_DIR)/ffe.v || status=1; \
+	$(MAKE) --no-print-directory hold-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory try-views || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported faults that
-they could show. A second reading of the plan later added S1 to S3. Each row gives the failing
-case, its severity, the fix now in the plan, and the test or run that covers it.
+they could show. A second reading of the plan later added S1 to S3. The plans for spare cells
+and the metal-only change (Release 1.1) and for power recovery (Release 1.2) were each read once
+against the block, which added E1 to E5 and G1 to G5. Each row gives the failing case, its
+severity, the fix now in the plan, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +257,45 @@ and the bench change belonging in the patch.
      - The ECO's configuration includes its own locked limits, which equal the base's, and
        keeps its own targets.
      - the ECO's release run
+   * - G1
+     - Synthesis runs from its script, where command-line options do not apply, and the
+       script bars every ICG cell, so gating inferred by synthesis would stop on the barred
+       gate cell or come out with no gates at all.
+     - high
+     - The gates are written in the RTL through ``ffe_clock_gate`` (plan, Power recovery),
+       so synthesis needs no gating of its own and equivalence no hints.
+     - the first synthesis's count of 16 clock gates (4 before); equivalence of synthesis
+       and of the final netlist with the RTL
+   * - G2
+     - An inferred gate behind its bank's gate gives a gated register two gate stages, about
+       25 ps more insertion at SS, over the 350 ps limit from Release 1.1's 328.9 ps.
+     - high
+     - Each new gate sits on clk beside the bank gate and takes the bank gate's enable into
+       its own; the bank gate keeps the SRAMs and the registers without a gate of their own.
+     - the project's clock check at SS and FF in both modes; sign-off's clocks check and
+       gating slack
+   * - G3
+     - A gate's test enable left tied low clocks its registers in shift only when the
+       functional enable is 1, and equivalence and gate simulation hold scan_en at 0.
+     - high
+     - Every gate takes ``scan_en`` in the RTL and each copy the scan-enable net of its own
+       registers; the floorplan and scan check fails on any gate, RTL gate or copy, whose test
+       enable is not on the ``scan_en`` tree.
+     - the check's case of a gate tied low; the scan shift simulation through every chain
+   * - G4
+     - The clock check takes skew over every sink, SRAM clock pins included, and the SRAMs are
+       clocked up to 64 ps ahead of the registers on purpose, so a 65 ps all-sink target would
+       fail or bring back the delay cells at the SRAM inputs.
+     - medium
+     - No new all-sink skew target; the 80 ps limit stands, and sign-off's skew over
+       registers is reported.
+     - the project's clock check and sign-off's clocks check
+   * - G5
+     - With the STALL_COUNT change rolled into the RTL, the metal-only change's configuration
+       names a patched copy that make no longer builds, and its locked limits file would have
+       to be kept.
+     - medium
+     - The change's configuration, its limits copy and its patches leave; the patch script,
+       the ECO stage, its stops, the wire comparison and the spare map stay for the next
+       change, which gets its own configuration then.
+     - the lock check in CI and in the release run; the scripts' cases in CI

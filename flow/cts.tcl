@@ -157,6 +157,28 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # The gates keep the sizes that the tree gave them
 set_dont_use $clock_gate_cells
 
+# Gate copies in front of a buffer
+# Where the tree builder put a buffer behind a gate copy, it also sized the
+# copy down, to as small as ICGx2, whose 48 ps into the buffer's input made
+# that copy's registers the latest of all (321 ps at SS). Such a copy takes
+# the copy size back.
+set copy_master [$db findMaster $clock_gate_copy_cell]
+set copies_resized 0
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]
+      && [[$inst getMaster] getName] ne $clock_gate_copy_cell
+      && [[$inst getMaster] getName] ne $macro_gate_cell} {
+    $inst swapMaster $copy_master
+    incr copies_resized
+  }
+}
+detailed_placement
+
 
 # Clock wires: minimum width, double spacing
 # The widths between the minimum and the next legal one break the deck on
@@ -509,6 +531,7 @@ estimate_parasitics -placement
 # Report
 write_report cts [concat [cell_lines] [list \
   "clock_gate_copies $gate_copies" \
+  "gate_copies_resized $copies_resized" \
   "macro_clock_gates [llength $macro_gates]" \
   "largest_se_fanout [check_scan_enable_fanout]" \
   "scan_links_across_leaves_before $links_before" \

@@ -193,8 +193,10 @@ set clock_ndr clock_double_space
 # Registers behind a clock gate are split into groups of this size by
 # place, each with its own copy of the gate, sized to drive the group.
 set clock_gate_group 28
-set clock_gate_copy_cell ICGx8DC_ASAP7_75t_R
-set clock_gate_cells {ICGx*_ASAP7_75t_R}
+# The copies are SLVT like the tree's buffers: a copy is the last stage of
+# every gated register's clock path (39 ps into 28 registers in RVT at SS).
+set clock_gate_copy_cell ICGx8DC_ASAP7_75t_SL
+set clock_gate_cells {ICGx*_ASAP7_75t_SL}
 # A macro's clock pin loads its gate with 25 fF, so the gate's own clock pin
 # lies far ahead of the registers. In SLVT the spread of clock arrivals,
 # gates included, fell from 116 to 108 ps at the slow corner.

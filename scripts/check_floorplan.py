@@ -186,10 +186,12 @@ def check_floorplan(checks, settings, floorplan, sizes):
             macros += width * height
         elif not component["cell"].startswith("TAPCELL"):
             cells += width * height
-    target = setting(settings, "core_utilization", float)
+    # The outline was sized at RTL freeze for the plan's utilization, and a later netlist
+    # may fill it less (Release 1.2 lost the enables' hold multiplexers) but not past the stop
+    limit = setting(settings, "core_utilization_max", float)
     utilization = (cells + macros) / core_area
-    checks.expect(abs(utilization - target) <= 0.01,
-                  f"utilization at the floorplan is {utilization:.2%}, not {target:.0%} +-1")
+    checks.expect(utilization <= limit,
+                  f"utilization at the floorplan is {utilization:.2%}, over the stop of {limit:.0%}")
     # The outline fixed at RTL freeze: the core's size and the die's margins
     width = setting(settings, "core_width", float)
     height = setting(settings, "core_height", float)

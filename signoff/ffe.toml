@@ -75,14 +75,18 @@ figure = "stdcell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 22.5
 
+# The standard cells' power by part, recorded beside it
 [[goal]]
-figure = "clock_power_mw"
+figure = "stdcell_clock_power_mw"
+value = "clock_power_mw"
 
 [[goal]]
-figure = "sequential_power_mw"
+figure = "stdcell_sequential_power_mw"
+value = "sequential_power_mw"
 
 [[goal]]
-figure = "combinational_power_mw"
+figure = "stdcell_combinational_power_mw"
+value = "combinational_power_mw"
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

@@ -37,5 +37,20 @@ else
   failed=$((failed + 1))
 fi
 
+# A fit over the stop: the settings' stop lowered to 40%
+awk '$1 == "set" && $2 == "core_utilization_max" {print "set core_utilization_max 0.40"; next} {print}' \
+  flow/settings.tcl >"$out/stop_settings.tcl"
+python3 scripts/check_floorplan.py --settings "$out/stop_settings.tcl" --floorplan $cases/floorplan.def.gz \
+  --placed $cases/placed.def.gz --chains $cases/scan_chains.json.gz >"$out/stop.log" 2>&1
+got=$?
+if [ "$got" -eq 1 ] && grep -q "^FAIL: utilization at the floorplan is .*, over the stop of 40%" "$out/stop.log"; then
+  echo "ok   fit over the stop: exit 1"
+  passed=$((passed + 1))
+else
+  echo "FAIL fit over the stop: exit $got (expected 1 with the utilization finding):"
+  sed 's/^/     /' "$out/stop.log" | head -5
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
