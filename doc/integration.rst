@@ -148,6 +148,24 @@ rail that block and chip share. The chip's grid down to the feed points may ther
 0.73% on VDD and 1.42% on VSS. The power at the workload was 90.7 mW at TT, 64.3 mW of it
 the SRAMs at their stated figures.
 
+Clock gates
+-----------
+
+From Release 1.2 each bank has, beside its bank gate on ``clk``, a gate of its own for each of
+the four flow-end store entries, for the loaded row and for the result row: 16 gates in the
+RTL, which the layout copies by place into GATE_COPIES copies of at most 28 registers each.
+All are the kit's latch-based ICGs. The store entries and the two rows hold 7,036 registers
+that load in under half the clocks at the workload, and a register clocked in every cycle
+draws about 1.3 uW whether it loads or not.
+
+For test, every gate and every copy takes its test enable from the ``scan_en`` tree, so with
+``scan_en`` high all gates are open and every chain shifts whatever the functional enables
+hold. In capture (``scan_en`` low) a gated register takes the edge only when its group's
+enable is true, as in functional mode; pattern generation at the chip must model the gates
+with their enables, not as buffers. The block has one supply pair and no power domain,
+retention or isolation, so the chip's power intent takes it as one always-on instance of the
+chip's domain.
+
 Scan
 ----
 
@@ -173,8 +191,8 @@ is neither loaded nor observed by scan. ``ffe_spares.txt`` in the hand-off lists
 with its type, place, cluster and state (free or used, with the nets of a used one); it is
 written from the final layout.
 
-Release 1.1 uses two spares, ``spare_17_2`` (NAND2) and ``spare_17_5`` (inverter) in the
-cluster at (127.8, 91.8) um, for the STALL_COUNT change below; the other 526 are free.
+Release 1.1 used two spares for the STALL_COUNT change below. Release 1.2 is an all-layer
+revision with that change in the RTL, so all 528 spares are free again.
 
 Metal-only changes
 ------------------
@@ -194,14 +212,16 @@ masks change:
    touched nets only, routes them again, compares every other net's wires with the base, and
    times both modes at SS and FF. It stops if a spare type is not within 60 um of the pins it
    joins, if the router leaves a violation, or if any slack is negative.
-#. ``signoff run signoff/ffe_eco.toml`` signs the result off against the base's final layout
-   as its frozen start, with the same limits as the base.
+#. A sign-off configuration of the change's own (``ECO_CONFIG``, by default
+   ``signoff/ffe_eco.toml``) signs the result off against the base's final layout as its
+   frozen start, with the same limits as the base and its own targets; ``make eco-signoff``
+   runs it with the own checks on the ECO's layout.
 
 A change must keep the ports, pins and their order, the outline, the clock tree and the base
 layers: no cell is added, removed, moved or resized, and the fill stays. The router also moves
 a few wires of nets that were not touched, clock nets among them; the ECO's report lists each
 with the wire it lost and gained, and the timing of both modes covers them. The next change
-starts from the Release 1.1 layout, where the two spares above are used. A change that needs a
+starts from the Release 1.2 layout, where every spare is free. A change that needs a
 new register takes a spare flop, which scan does not reach; a change that needs a clock gate,
 a new port or more cells than one or two clusters hold is not a metal-only change.
 
@@ -217,10 +237,10 @@ else changes at the ports or in the register map.
 Hand-off views
 --------------
 
-``make eco-handoff`` writes the views of Release 1.1 from the ECO's layout into
-``build/eco/handoff`` (``make handoff`` writes the base's), rebuilding from the committed files
-and the installed kit, from synthesis on if the build folder is empty, and writes
-``MANIFEST.txt`` with each view's size, SHA-256 and the commit it came from.
+``make handoff`` writes the views of the release into ``build/handoff`` (``make eco-handoff``
+writes those of a metal-only change), rebuilding from the committed files and the installed
+kit, from synthesis on if the build folder is empty, and writes ``MANIFEST.txt`` with each
+view's size, SHA-256 and the commit it came from.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +255,9 @@ and the installed kit, from synthesis on if the build folder is empty, and write
    * - ``ffe.lef``
      - abstract on the reduced stack (``clk`` and ``pclk`` marked as clocks)
    * - ``ffe_ss.lib``, ``ffe_tt.lib``, ``ffe_ff.lib``
-     - timing views, each written in a session of its own corner, without the board-side driver
+     - timing views, each written in a session of its own corner, without the board-side
+       driver, with each port's arcs corrected to the block's own timing (below); one view
+       serves both modes
    * - ``ffe.spef``
      - parasitics of the one extraction corner that ASAP7 has
    * - ``ffe_func.sdc``, ``ffe_shift.sdc``
@@ -249,16 +271,16 @@ and the installed kit, from synthesis on if the build folder is empty, and write
    * - ``MANIFEST.txt``
      - size and SHA-256 of each view, and the commit
 
-We read the views back as a new user would (``make try-views``, run record Release
-1.0, repeated on the views of Release 1.1). Timed with the block's budgets counted from the
-mean clock arrival and the clock propagated, the Release 1.1 views agree with the block's own
-extracted timing within +3 to +20 ps at SS setup, and within -9 to +24 ps at FF hold, the view
-being the more optimistic at the inputs.
-A timing view carries the clock tree as one arc, without the derate on the tree and the skew
-between port registers, so keep 30 ps of margin at the block's inputs when timing with the
-views, or time flat with ``ffe.v`` and ``ffe.spef``. With the budgets at an ideal clock edge,
-the views read up to 76 ps better than the block: the budgets only hold when counted from the
-mean arrival.
+From Release 1.2 the timing views read no port better than the block's own sign-off timing,
+and no port more than 15 ps worse, at SS setup and FF hold in both the functional and the shift
+mode, with the budgets counted from the mean clock arrival without the board-side driver
+(VIEWS_MEANS). ``make handoff`` measures each port against the block and adds the difference
+to the port's arcs where the tool's model read it better, and ``make try-views`` reads the
+written views back in both modes and fails on any optimistic port (run record of the timing
+views). No extra margin at the inputs is needed. The clock-to-output arcs do not carry the
+block's derate, so apply the same 5% early and late cell derate to the block instance as the
+hand-off SDC does. With the budgets at an ideal clock edge the views read far better than the
+block: the budgets only hold when counted from the mean arrival.
 
 Known limits
 ------------

@@ -317,7 +317,8 @@ um, rounded to 5,301 sites of 0.054 um, giving 286.254 um. The core is therefore
 218.160 um (63,722 um2). These numbers stand in the layout settings. The outline, the pin
 positions and the feed points are what the chip floorplan uses, so they stay fixed. The
 floorplan stops if the netlist's cells and macros need more than 53% of this core, and the
-floorplan check holds the die and core to these numbers.
+floorplan check holds the die and core to these numbers. Release 1.2's netlist lost the
+enables' hold multiplexers and fills the same core to 50.83%.
 
 ::
 
@@ -362,7 +363,11 @@ their bank.
 
 Targets are insertion at most 350 ps and skew at most 80 ps over every clk sink at each corner,
 the slow corner binding. The path from the corner to the far bank is about 500 um, which costs
-about 315 ps with SLVT buffers, so the tree is judged at placement against 320 ps.
+about 315 ps with SLVT buffers, so the tree is judged at placement against 320 ps. Release 1.2
+holds the finished layout to 320 ps by the project's clock check over every sink, a target of
+its own inside the 350 ps limit. The skew over every sink stays at most 80 ps; it includes the
+SRAM clock pins, which are clocked early on purpose (below), so sign-off's skew over the
+registers is reported beside it and has no target of its own.
 
 Every macro input needs about 55 ps of hold (50 ps typical, derated 10%) against a flop
 clock-to-output of about 36 ps at FF. With 3,072 macro inputs, buffering each one would add
@@ -373,7 +378,10 @@ channels keep room for them and the cell estimate counts them.
 As built, the tree has these parts. One ICG per bank, on the assembler and on the buffer's
 read port drove a whole region, and its clock pin arrived 185 ps before its last register, so
 each gate is copied once for every 28 registers by place, and each copy takes its test enable
-from its registers' scan enable. Each SRAM clock pin gets a gate copy of its own beside it,
+from its registers' scan enable (the least loaded of their nets). The copies are SLVT, like the
+tree's buffers, since a copy is the last stage of every gated register's clock. Where the tree
+builder puts a buffer behind a copy it also sizes the copy down, and such a copy takes the copy
+size back (run record of the clock tree). Each SRAM clock pin gets a gate copy of its own beside it,
 before the tree is built. After the tree, each of these macro gates gets a buffer of its own
 up to two levels higher in the tree, placed beside the tree's buffer there, as high as keeps
 every clock pin within 64 ps of the latest register at SS. The SRAMs are then clocked 25 to 50
@@ -383,7 +391,10 @@ and overflowed.
 
 Hold is repaired once, on the routed and extracted layout, as an ECO: the delay cells are
 placed among the locked cells and only their nets are routed again, with 10 ps kept in hand
-for the chip's flat timing. The scan chains, first stitched by place, are stitched again
+for the chip's flat timing. The repair reads the routed layout extracted as sign-off extracts
+it, pads only the ends that miss, and aims at 11 ps, the 10 ps plus the 0.9 ps by which the
+layout tool's timer reads the SRAM inputs better than sign-off's (run record of flow timing and
+hold). The scan chains, first stitched by place, are stitched again
 after the tree so that neighbours share a leaf net where they can (9,683 links, 732 of them
 across leaves), and each chain takes its leaf groups from the latest clock to the earliest, so
 that no link goes to a later clock. With these, hold repair needs 1,291 delay cells where it
@@ -550,8 +561,9 @@ the macros' typical-only views derated by 10%.
 
 The flow is our own Tcl, one script per stage (synthesis, floorplan, power grid, scan swap,
 global placement, scan stitch, detailed placement, spare cells, clock tree, routing, ECO,
-finish), each
-saving a checkpoint, driven by make. The tools that run each step are listed in the tools
+finish), each saving a checkpoint, driven by make. The routed layout is extracted with
+sign-off's engine and rules, and the final timing takes each mode at each corner in a session
+of its own, as sign-off does. The tools that run each step are listed in the tools
 folder's README.
 
 Verification
