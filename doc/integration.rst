@@ -4,8 +4,8 @@ Integration notes
 The block is one feature engine. The chip places four of them, one per 400GbE port, each
 beside its flow table and classifier. This page is what the chip team works from: the outline,
 the pins, the clocks and budgets, resets, power, scan, the spare cells and the views that we
-hand off. Figures come from the sign-off of Release 1.1 (run records Spare cells in the base
-layout and STALL_COUNT as a metal-only ECO) unless a line names another run.
+hand off. Figures come from the sign-off of Release 1.2 (run records of power recovery, the
+clock tree, flow timing and hold, and the timing views) unless a line names another run.
 
 Outline
 -------
@@ -59,17 +59,17 @@ driver of the constraints (a BUFx2) in front of the pin:
      - Latest register
      - Earliest sink (an SRAM)
    * - SS
-     - 291.3 ps
-     - 328.9 ps
-     - 264.3 ps
+     - 265.0 ps
+     - 302.9 ps
+     - 234.5 ps
    * - FF
-     - 188.3 ps
-     - 213.6 ps
-     - 173.8 ps
+     - 180.2 ps
+     - 213.9 ps
+     - 160.8 ps
 
 The SRAM clock pins are clocked up to 65 ps ahead of the latest register on purpose, to cover
 the SRAMs' 55 ps hold time; the spread of all clock pins stays within the 80 ps skew limit.
-For ``pclk`` the mean arrival is 93.8 ps at SS and 62.4 ps at FF. The spare flops are ``clk``
+For ``pclk`` the mean arrival is 79.8 ps at SS and 51.5 ps at FF. The spare flops are ``clk``
 sinks and lie within the registers' spread. Mean arrivals are from
 ``make try-views`` on the release build, the others from the project's clock check in the
 release sign-off.
@@ -143,17 +143,20 @@ VDD and VSS are fed from M7. The block's M7 straps pass through the chip's feed 
 lie on a 30 um grid: VDD at x = 32.916 + 30 k um (k = 0 to 8) and VSS at x = 17.916 + 30 k um
 (k = 0 to 9), each at y = 2.160 + 30 j um (j = 0 to 7), in core coordinates plus the origin
 above. The static drop inside the block, fed at those points with the workload's power,
-was 2.27% (15.9 mV) on VDD and 1.58% (11.1 mV) on VSS in the release sign-off, of the 3% per
-rail that block and chip share. The chip's grid down to the feed points may therefore drop
-0.73% on VDD and 1.42% on VSS. The power at the workload was 90.7 mW at TT, 64.3 mW of it
-the SRAMs at their stated figures.
+was 2.13% (14.9 mV) on VDD and 1.64% (11.5 mV) on VSS in the sign-off of Release 1.2, of the
+3% per rail that block and chip share. The chip's grid down to the feed points may therefore
+drop 0.87% on VDD and 1.36% on VSS. The power at the workload is 79.9 mW at TT: 64.2 mW for
+the SRAMs at their stated figures and 15.65 mW for the standard cells (clock network 5.58,
+sequential 5.97, combinational 4.10, leakage 0.08), against 90.7 and 26.43 mW in Release
+1.1. Four engines draw 320 mW, 43 mW less than before.
 
 Clock gates
 -----------
 
 From Release 1.2 each bank has, beside its bank gate on ``clk``, a gate of its own for each of
 the four flow-end store entries, for the loaded row and for the result row: 16 gates in the
-RTL, which the layout copies by place into GATE_COPIES copies of at most 28 registers each.
+RTL, which the layout copies by place into 306 gates of at most 28 registers each, and 28 more
+beside the SRAM clock pins.
 All are the kit's latch-based ICGs. The store entries and the two rows hold 7,036 registers
 that load in under half the clocks at the workload, and a register clocked in every cycle
 draws about 1.3 uW whether it loads or not.
@@ -274,7 +277,7 @@ view's size, SHA-256 and the commit it came from.
 From Release 1.2 the timing views read no port better than the block's own sign-off timing,
 and no port more than 15 ps worse, at SS setup and FF hold in both the functional and the shift
 mode, with the budgets counted from the mean clock arrival without the board-side driver
-(VIEWS_MEANS). ``make handoff`` measures each port against the block and adds the difference
+(``clk`` 247.1 ps at SS and 172.3 ps at FF, ``pclk`` 64.7 and 44.5 ps, in Release 1.2). ``make handoff`` measures each port against the block and adds the difference
 to the port's arcs where the tool's model read it better, and ``make try-views`` reads the
 written views back in both modes and fails on any optimistic port (run record of the timing
 views). No extra margin at the inputs is needed. The clock-to-output arcs do not carry the
@@ -291,7 +294,7 @@ Known limits
   blocks break are not judged. ASAP7 has no LVS deck: the GDS's metal is traced to the cells'
   pins and no device is extracted.
 * The timing views leave out the board-side driver that the constraints assume (a BUFx2 on
-  each input). Without it the block's own hold at FF falls by up to 15 ps at the inputs (APB
-  inputs 7.1 ps, ``make try-views``), so the chip should drive the inputs from cells no faster
-  than a BUFx2 or time them with its own drivers.
+  each input). Without it the block's own hold at FF falls by up to 11.3 ps at the inputs
+  (``exp_ready``, to 7.3 ps; ``make try-views`` on Release 1.2), so the chip should drive the
+  inputs from cells no faster than a BUFx2 or time them with its own drivers.
 * Scan outputs are unknown in functional mode until the chains' last flops are written.

@@ -111,3 +111,27 @@ are in the files named in the first column.
      - 0
      - 0
      - 7,262 (cells), 61,213 (core), 63,721 (die)
+   * - r10_power_recovery, first build with the gates, Release 1.1's flow
+     - sign-off, 28 passed, record not renewed
+     - +66.2
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 6,580 (cells), 61,213 (core), 63,721 (die)
+   * - r12_flow_timing_and_hold, margin 11, misses only, RVT gate copies
+     - final (flow's timing as sign-off's)
+     - +65.4
+     - 0
+     - +10.8 (FF)
+     - 1 gcell edge at the hold ECO
+     - 0
+     - 832 hold delay cells
+   * - r11_clock_tree, SLVT gate copies (ec39bfd, release 1.2)
+     - sign-off, SIGNOFF PASS
+     - +58.9
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 6,339 (cells), 61,213 (core), 63,721 (die)
