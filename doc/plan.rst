@@ -583,3 +583,9 @@ The RTL is frozen at commit 8d97d49. Its last change came from the review of the
 the routed layout passed the bench, the netlist simulations, coverage, mutants, equivalence and
 the RTL check with this RTL, and asked for no other change. A later RTL change needs a reason
 from a report, a review or a failing test, and is recorded with it.
+
+Release 1.2 changes the RTL for two such reasons. The STALL_COUNT term of Release 1.1, made
+there in metal only, is taken into the ingress (interface, Registers). The bank gets its
+group gates (see Power recovery), whose reason is Release 1.1's power report; with them the
+flow-end store is declared a packed array, since with a write clock for each entry an
+unpacked one was read by sign-off's mutant proof as a memory that it could not map to flops.

@@ -15,9 +15,10 @@ design is that of commit ec39bfd: a whole `make signoff` from a clean checkout w
 build folder rebuilt it from synthesis to GDS, ran the project's own checks, wrote the
 hand-off views and ended in **SIGNOFF PASS** (`signoff/ffe.toml`, 28 passed) in 31 minutes on
 this machine's 15 cores. `signoff run --release` on that build, from a checkout of 1383dec
-(the renewed `runs/signoff.csv`), RELEASE_RUN. Commits after ec39bfd change documents and
-run records only. The final database was rebuilt identically (def, v and odb) from committed
-files in a second build folder. The records are `runs/r10_power_recovery.rst`,
+(the renewed `runs/signoff.csv`), ended in **SIGNOFF PASS** with 29 checks passed, `lock`
+and `record` among them, in 22 minutes. Commits after ec39bfd change documents and
+run records only. A second build of the same flow in another folder gave a final database
+(def, v and odb) identical to it. The records are `runs/r10_power_recovery.rst`,
 `runs/r11_clock_tree.rst`, `runs/r12_flow_timing_and_hold.rst` and `runs/r13_timing_views.rst`.
 
 **Release 1.1** (the STALL_COUNT change in metal only) stays at commit 6d2925d, whose design is
@@ -52,7 +53,8 @@ cells, the interface, the design review and the integration notes), the run reco
 ## Targets and results
 
 Figures from the sign-off of Release 1.2 (clean build of ec39bfd) and the project's own checks
-in the same run. The first group is the specification's; the second is this release's own.
+in the same run. The rows from standard-cell power on are this release's own targets; the
+others are the specification's.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
