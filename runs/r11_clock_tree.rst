@@ -85,7 +85,7 @@ size back removed the 48 ps stage, and the latest register moved to a copy that 
 registers directly, 38.7 ps from its clock pin to them in RVT. The copies are the last stage
 of every gated register, and every other cell of the tree is SLVT, so the copies became SLVT
 too. That took the insertion to 302.9 ps, with the latest register (``g_bank[1].u_bank.
-store[1731]``) behind a store-entry copy. The SLVT share rose from 5.3% to 5.7%.
+store[1731]``) behind a store-entry copy. The SLVT share of instances is 4.1% in the release.
 
 On the Release 1.2 placement the spare clocks cost 8.8 ps of insertion, but that tree also has
 6 ps more skew, 13.2 ps less setup slack and nearly twice the hold cells, so the builder's
