@@ -100,6 +100,30 @@ scan_out     -0.05 / -8.31    -0.05 / -9.36
 
 ``shift`` gives the same differences (-8.32 ps at most at ``scan_out`` setup).
 
+Hand-off of Release 1.2
+-----------------------
+
+``make handoff`` in the clean build of ec39bfd wrote these views (``MANIFEST.txt``); the spare
+map lists 48 clusters, 528 spares, all free, and no error.
+
+::
+
+  commit ec39bfd0fe0caf4fd8a766c2deea2d98efbed059
+  work tree clean
+  ffe.gds            134731868  6e8cc1764a40959e3fad75bf531effd2190b742268d96d8202f45e213cc94262
+  ffe.v                5319045  a21554664842e4aaef36456066e2c5e84afdd043a4c59c011fd1465ca31bb2ef
+  ffe.lef                72152  71aef2adf68a70feda599e1d1ca329463448d734f3c5342cf32275d341ea5841
+  ffe.spef            43651261  d9c805741f7d858dd272e964e2e528f32957acbb78046f28970f111237ee65a9
+  ffe_ss.lib           1081656  73f472d8d7b017539deee3fa0d23b801e6e2fc2ea41af671c25fb8e599b8671c
+  ffe_tt.lib           1110087  3c2fd8d144c7122e54b526d313857b56d1ceb0fd0dac3b5b9a833831253cca0a
+  ffe_ff.lib           1099047  d952b4aa70e56deed1e0797cdd1c298eab42de65ad225f7cedeb70c6070c5faf
+  ffe_func.sdc          185301  b16471101f00b66d18fbabf28776a12f62883b29d2a6666869954731524bb746
+  ffe_shift.sdc         185664  5c6d20508da63a3b545ea861d101a57e62b8138d7e7c0e33d35ee3b770fd1e3c
+  tech_m7.lef            17631  9dac1f6dece1d2ea30c99f80531052f6342bea8005f0e328cd0545ab36c00033
+  make_stack.py           7786  055c6caeef0f8beb9abde980570bea702a330b80f884bbe2b2d224343f7ada1e
+  ffe_scan.txt            1343  f1a310a8897a64359394572deb58b27d43df4887398288fe6667afe4d1b7702f
+  ffe_spares.txt         48824  1da05aac0ed18e0e0094bdb086096c2394aaa398d83b75114be99ad11aeef739
+
 Open: the check compares the views with the same block timing that their corrections come
 from. It reads the written files in fresh sessions, so it catches a lost or wrong correction,
 but it is not an independent reference; the path figures above are. Corrections are measured
