@@ -90,6 +90,24 @@ sim-rtl:
 	    || { echo "FAIL $$plusargs (see $$log)"; status=1; }; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 
+# Runs of the clock-gate check: as sim-rtl, on the description that the main Makefile's
+# gate-check writes (the bench with the gate checker), each run on at most THREADS threads.
+# A run still going after GATE_CHECK_LIMIT_S seconds is stopped and fails.
+GATE_CHECK_LIMIT_S ?= 120
+
+.PHONY: sim-gate-check
+sim-gate-check:
+	@mkdir -p $(SIM_DIR)
+	@$(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	@status=0; while read -r plusargs; do \
+	  log=$(SIM_DIR)/rtl_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout $(GATE_CHECK_LIMIT_S) $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) --top $(BENCH_TOP) \
+	    --seed $(SIM_SEED) $(addprefix -I ,$(RTL_INCLUDES) $(BENCH_INCLUDES)) \
+	    $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	    && tail -n 1 $$log | grep -q '^BENCH PASS' && echo "pass $$plusargs" \
+	    || { echo "FAIL $$plusargs (see $$log)"; status=1; }; \
+	done < $(SIM_DIR)/runs.txt; exit $$status
+
 # ---------------------------------------------------------------------------
 # Gate-level simulations: scan shift through every chain, and control outputs
 # known after reset. A netlist runs with the kit's cell models, copied for
