@@ -386,6 +386,49 @@ eco-signoff: $(ECO_FINAL_DIR)/ffe.gds
 	$(SIGNOFF) run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# Clock-gate check: the bench runs in the simulator with assertions on every clock gate bound
+# into the design. It stays outside the sign-off bench, which may not look inside the design.
+# Each patch in tests/cases/gate_check must make it fail with the text of its first line.
+GATE_CHECK_DIR := $(BUILD)/gate_check
+GATE_CHECKER := tests/gate_check/ffe_gate_check.sv
+GATE_CHECK_TESTS := workload sameslot latency bursts config gap resets reset_sweep counter_sweep mixed cases stalls
+GATE_CHECK_CASES := $(wildcard tests/cases/gate_check/*.patch)
+# A run that fails on a patched copy fails the whole check, so the cases need only a few runs
+GATE_CHECK_CASE_TESTS := bursts resets mixed
+GATE_CHECK_SIM = $(MAKE) --no-print-directory sim-gate-check DESIGN_JSON=$(1)/gate_check.json SIM_DIR=$(1)/sim
+
+.PHONY: gate-check gate-check-cases
+gate-check:
+	@rm -rf $(GATE_CHECK_DIR)/rtl
+	@$(PYTHON) scripts/gate_check.py design --checker $(GATE_CHECKER) --out $(GATE_CHECK_DIR)/rtl/gate_check.json \
+	  $(GATE_CHECK_TESTS)
+	@status=0; $(call GATE_CHECK_SIM,$(GATE_CHECK_DIR)/rtl) || status=1; \
+	$(PYTHON) scripts/gate_check.py logs --dir $(GATE_CHECK_DIR)/rtl/sim --runs $(words $(GATE_CHECK_TESTS)) || status=1; \
+	exit $$status
+
+gate-check-cases:
+	@test -n "$(GATE_CHECK_CASES)" || { echo "no patch in tests/cases/gate_check"; exit 1; }
+	@status=0; \
+	for patch in $(GATE_CHECK_CASES); do \
+	  name=$$(basename $$patch .patch); dir=$(GATE_CHECK_DIR)/cases/$$name; \
+	  expect=$$(sed -n '1s/^Gate check must fail with: //p' $$patch); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  if [ -z "$$expect" ]; then echo "FAIL $$name: its first line names no failure"; status=1; continue; fi; \
+	  $(PYTHON) scripts/eco_copy.py --patch $$patch --out $$dir > $$dir/copy.log 2>&1 \
+	    || { echo "FAIL $$name: no patched copy"; tail -3 $$dir/copy.log; status=1; continue; }; \
+	  $(PYTHON) scripts/gate_check.py design --design $$dir/design.json --checker $(GATE_CHECKER) \
+	    --out $$dir/gate_check.json $(GATE_CHECK_CASE_TESTS) > /dev/null || { status=1; continue; }; \
+	  if $(call GATE_CHECK_SIM,$$dir) > $$dir/sim.log 2>&1; then \
+	    echo "FAIL $$name: every run passed the gate check"; status=1; \
+	  elif $(PYTHON) scripts/gate_check.py logs --dir $$dir/sim --runs $(words $(GATE_CHECK_CASE_TESTS)) \
+	      --expect "$$expect" > $$dir/result.txt; then \
+	    echo "ok   $$name"; head -1 $$dir/result.txt; \
+	  else \
+	    echo "FAIL $$name"; cat $$dir/result.txt; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Picture of the placed layout, with the spare cells marked
 picture: $(PNR_DIR)/spares.odb
 	$(PNR_ENV) DEF_FILE=$(abspath $(PNR_DIR))/spares.def $(PICTURE_CMD) scripts/layout_picture.tcl
@@ -408,7 +451,7 @@ bench:
 	$(SIGNOFF) run signoff/ffe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # What CI runs on every landing
-ci: check-tests bench $(PNR_DIR)/place_global.odb equivalence equivalence-placed early check-floorplan
+ci: check-tests gate-check gate-check-cases bench $(PNR_DIR)/place_global.odb equivalence equivalence-placed early check-floorplan
 
 # Murphi models of the bank pipeline and the flow-end hand-off (outside CI)
 model:

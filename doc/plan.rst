@@ -525,6 +525,23 @@ has a failing case. The gates' enable paths are timed by sign-off's gating check
 registers (``compute_valid``, ``read_valid``, ``take_pending`` and the store's valid bits), with
 a few gates of logic.
 
+The bank gate is open while anything in the bank is in flight or about to change: in reset (the
+bank's ``rst_n`` or its own reset flop low), during the state sweep, while a descriptor is
+offered to the bank or waits in its queue, while the read or the compute stage holds a
+descriptor, while a write is pending, while the store holds a vector or a take is pending, and
+in the clock after a flow end, so that the one-clock flag to the counters is cleared. In every
+other clock it is closed. The assembler's gate is open in reset, while the three beats of a
+vector are being sent and while any bank's store holds a vector, and closed otherwise. The
+export buffer's read gate is open exactly in the clocks in which a read is issued, that is while
+the buffer holds a beat and the output queue has room for it, counting a read still in flight.
+Reset does not open it, because it clocks only the macros' read ports and the buffer's own
+registers are on ``clk`` without a gate.
+
+A gate that stays closed where its rule opens it loses a load, and one that opens where its rule
+keeps it closed costs power that no port shows. Every gate is therefore checked against these
+rules in both directions by assertions bound into the design, in runs of the bench that
+sign-off does not see (Testbench, Gate check).
+
 Power grid
 ----------
 
@@ -573,7 +590,8 @@ The specification and a Python reference model (``model/``) come before the RTL.
 pipeline and the flow-end hand-off are model-checked in Murphi (``make model``). The top-level
 testbench is written from the interface specification by someone other than the RTL's author
 and runs in the simulator and in Verilator. Its runs and what each checks are listed in its
-README. Sign-off runs the bench on RTL and netlists, with coverage and mutants.
+README. Sign-off runs the bench on RTL and netlists, with coverage and mutants. The clock gates
+have a check of their own (see Power recovery).
 
 RTL freeze
 ----------

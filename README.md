@@ -100,7 +100,8 @@ Open, and the weaknesses known:
 * Two new mutants survive, both on the last store entry's gate enable. Sign-off's proof finds
   an output that they change, but no run of the bench reaches that sequence, and the bench is
   locked for this release. They stand in `tb/pending` with that reason. Three survivors of
-  Release 1.1 remain (`tb/README.rst`).
+  Release 1.1 remain (`tb/README.rst`). The clock-gate check, which runs outside the sign-off
+  bench, fails on both new survivors and on the two of Release 1.1 that change a gate.
 * The tree builder's top level depends on the placement: on one placement, small changes moved
   the insertion by about 20 ps either way. Release 1.2 meets 320 ps with 17.1 ps to spare; a
   change of netlist or placement should be judged at the final clock check.
@@ -136,10 +137,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the project's own checks (`pytest` on the reference model and on the check scripts'
-cases), `signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutants`, synthesis and
-the layout through the spare cells, the equivalence of the synthesized and the placed netlists
-with the RTL, the early sign-off on the placed design, and the floorplan and scan check. It
-takes about 5 minutes.
+cases, and the clock-gate check on the RTL and on its patched cases, `make gate-check` and
+`make gate-check-cases`), `signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutants`,
+synthesis and the layout through the spare cells, the equivalence of the synthesized and the
+placed netlists with the RTL, the early sign-off on the placed design, and the floorplan and scan
+check. It takes about 5 minutes, plus about 50 s for the clock-gate check.
 
 `make signoff` rebuilds everything from synthesis to GDS, runs the project's own checks
 (floorplan and scan, clock tree with the 320 ps target, SLVT share, top layer, scan shift,
