@@ -255,6 +255,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory try-views || status=1; \
+	$(MAKE) --no-print-directory gate-check gate-check-cases bank-proofs || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -428,6 +429,26 @@ gate-check-cases:
 	  fi; \
 	done; \
 	exit $$status
+
+# Proofs that a change of the bank shows at none of its outputs, or the clock where one does.
+# Each line of formal/bank_changes.txt names a patch and the verdict expected.
+BANK_PROOF_DIR := $(BUILD)/bank_proofs
+BANK_PROOF_SECONDS ?= 900
+
+.PHONY: bank-proofs
+bank-proofs:
+	@mkdir -p $(BANK_PROOF_DIR)
+	@grep -v '^#' formal/bank_changes.txt | grep -v '^ *$$' | \
+	  while read -r patch expect; do \
+	    name=$$(basename $$patch .patch); \
+	    echo "$(PYTHON) formal/prove_bank_change.py $$( [ $$patch = none ] || echo --patch $$patch ) --expect $$expect \
+	      --seconds $(BANK_PROOF_SECONDS) --out $(BANK_PROOF_DIR)/$$name > $(BANK_PROOF_DIR)/$$name.txt 2>&1"; \
+	  done > $(BANK_PROOF_DIR)/jobs.sh
+	@test -s $(BANK_PROOF_DIR)/jobs.sh || { echo "no change listed in formal/bank_changes.txt"; exit 1; }
+	@status=0; xargs -P $(THREADS) -I{} sh -c '{}' < $(BANK_PROOF_DIR)/jobs.sh || status=1; \
+	for result in $$(sed 's/.* > \([^ ]*\.txt\) .*/\1/' $(BANK_PROOF_DIR)/jobs.sh); do \
+	  cat $$result; tail -n 1 $$result | grep -q ': FAIL' && status=1; \
+	done; exit $$status
 
 # Picture of the placed layout, with the spare cells marked
 picture: $(PNR_DIR)/spares.odb
