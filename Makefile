@@ -255,7 +255,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory try-views || status=1; \
-	$(MAKE) --no-print-directory gate-check gate-check-cases bank-proofs || status=1; \
+	$(MAKE) --no-print-directory gate-check gate-check-cases bench-fail-cases bank-proofs || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -430,6 +430,36 @@ gate-check-cases:
 	done; \
 	exit $$status
 
+# Changes of the RTL that one bench run must catch: each patch in tests/cases/bench_fails names
+# its run and the text of the failure in its first line. The run goes on a patched copy in the
+# simulator and must fail with that text.
+BENCH_FAIL_DIR := $(BUILD)/bench_fails
+BENCH_FAIL_PATCHES := $(wildcard tests/cases/bench_fails/*.patch)
+
+.PHONY: bench-fail-cases
+bench-fail-cases:
+	@test -n "$(BENCH_FAIL_PATCHES)" || { echo "no patch in tests/cases/bench_fails"; exit 1; }
+	@status=0; \
+	for patch in $(BENCH_FAIL_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(BENCH_FAIL_DIR)/$$name; \
+	  run=$$(sed -n '1s/^Run \([a-z_]*\) must fail with: .*/\1/p' $$patch); \
+	  expect=$$(sed -n '1s/^Run [a-z_]* must fail with: //p' $$patch); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  if [ -z "$$run" ] || [ -z "$$expect" ]; then echo "FAIL $$name: its first line names no run and failure"; status=1; continue; fi; \
+	  $(PYTHON) scripts/eco_copy.py --patch $$patch --out $$dir > $$dir/copy.log 2>&1 \
+	    || { echo "FAIL $$name: no patched copy"; tail -3 $$dir/copy.log; status=1; continue; }; \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); runs = [p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]]; assert len(runs) == 1, "no run " + sys.argv[2]; d["bench"]["plusargs"] = runs; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	    $$dir/design.json $$run $$dir/design_$$run.json || { echo "FAIL $$name: no run $$run"; status=1; continue; }; \
+	  if $(MAKE) --no-print-directory sim-rtl DESIGN_JSON=$$dir/design_$$run.json SIM_DIR=$$dir/sim > $$dir/sim.log 2>&1; then \
+	    echo "FAIL $$name: run $$run passed"; status=1; \
+	  elif grep -q -F "$$expect" $$dir/sim/*.log; then \
+	    echo "ok   $$name: run $$run fails with \"$$expect\""; \
+	  else \
+	    echo "FAIL $$name: run $$run failed without \"$$expect\" (see $$dir/sim)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Proofs that a change of the bank shows at none of its outputs, or the clock where one does.
 # Each line of formal/bank_changes.txt names a patch and the verdict expected.
 BANK_PROOF_DIR := $(BUILD)/bank_proofs
@@ -472,7 +502,7 @@ bench:
 	$(SIGNOFF) run signoff/ffe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # What CI runs on every landing
-ci: check-tests gate-check gate-check-cases bench $(PNR_DIR)/place_global.odb equivalence equivalence-placed early check-floorplan
+ci: check-tests gate-check gate-check-cases bench-fail-cases bench $(PNR_DIR)/place_global.odb equivalence equivalence-placed early check-floorplan
 
 # Murphi models of the bank pipeline and the flow-end hand-off (outside CI)
 model:

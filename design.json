@@ -62,8 +62,8 @@
       "+test=config +seed=5",
       "+test=gap +seed=6",
       "+test=resets +seed=7",
-      "+test=reset_sweep +seed=8 +verilator+rand+reset+2",
-      "+test=counter_sweep +seed=9 +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+17",
+      "+test=counter_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+55",
       "+test=mixed +seed=10",
       "+test=cases +seed=11",
       "+test=stalls +seed=12"

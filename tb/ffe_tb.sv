@@ -142,6 +142,12 @@ module ffe_tb;
   int history_epoch [HISTORY];
   longint counter_high_at_effect [5];
 
+  // Clocks with desc_valid high and desc_ready low since the clk domain last left rst_n, counted
+  // from the clock in which it left and whatever the clk copy of enable
+  longint held_since_end = 0;
+  longint held_last_edge = -1;
+  bit held_at_end = 1'b0;
+
   // The clk copy of enable is taken to follow CTRL once STATUS has shown the CTRL write applied,
   // 8 pclk cycles after rst_n ends and 12 after apb_presetn ends. At time zero the pclk side is
   // unknown until apb_presetn has ended.
@@ -414,6 +420,14 @@ module ffe_tb;
       endcase
     end
 
+    // Held clocks since rst_n ended
+    if (armed && (end_edge || !clk_in_reset) && sample_desc_valid === 1'b1 && sample_desc_ready !== 1'b1) begin
+      held_since_end++;
+      held_last_edge = clk_edges;
+      if (end_edge)
+        held_at_end = 1'b1;
+    end
+
     // Reset bookkeeping
     if (effect_edge) begin
       for (int i = 0; i < 5; i++)
@@ -432,6 +446,8 @@ module ffe_tb;
       exported_limit = 0;
       stall_low = 0;
       stall_high = 0;
+      held_since_end = 0;
+      held_at_end = 1'b0;
       reset_epoch++;
       last_effect_edge = clk_edges;
     end
@@ -1836,6 +1852,22 @@ module ffe_tb;
       drain();
     endtask
 
+    // One flow ended on each bank, on consecutive clocks from the first that the engine accepts.
+    // From a random start, a register that rst_n failed to clear on a bank's path to the export
+    // shows here, before other traffic can overwrite it. The descriptors have a generator of their
+    // own, so the run's other draws stay as they were.
+    task end_flow_each_bank();
+      Random start_rng;
+      int slot;
+      start_rng = new(64'(seed) * 64'd104_729 + 64'd3);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        slot = start_rng.range(0, SLOTS / BANKS - 1) * BANKS + bank;
+        send_desc(make_descriptor(start_rng.word(), slot, start_rng.range(0, 2047), start_rng.range(0, 1) == 1,
+                                  1'b1));
+      end
+      drain();
+    endtask
+
     task test_reset_sweep();
       int limit;
       int offset_clk;
@@ -1847,6 +1879,7 @@ module ffe_tb;
       sweep_pclk = 12;
       void'($value$plusargs("sweep_clk=%d", sweep_clk));
       configure(rng.range(2, 31), rng.range(0, 8), 1'b1);
+      end_flow_each_bank();
       ready_mode = 0;
       gen_min_frames = 1'b0;
       gen_global_time = 1'b0;
@@ -1973,6 +2006,7 @@ module ffe_tb;
       sweep_pclk = 14;
       void'($value$plusargs("sweep_clk=%d", sweep_clk));
       configure(rng.range(2, 31), rng.range(0, 8), 1'b1);
+      end_flow_each_bank();
       traffic_setup_mixed();
       ready_mode = 0;
 
@@ -2540,6 +2574,7 @@ module ffe_tb;
     longint stall_mark_low = 0;
     longint stall_mark_unsure = -1;
     int stall_mark_epoch = -1;
+    longint stall_mark_setup = -1;
     int stall_exact_checks = 0;
 
     // A descriptor put on the port, to stay there until it is taken
@@ -2597,6 +2632,7 @@ module ffe_tb;
       end
       if (stall_low != low || stall_high - stall_low != unsure)
         fail($sformatf("bench: stall count moved during the read %s", where));
+      stall_mark_setup = apb_setup_clk_edge;
 
       verdict = $sformatf("within %0d to %0d", stall_low, stall_high);
       if (unsure == 0) begin
@@ -2616,6 +2652,28 @@ module ffe_tb;
       stall_mark_low = stall_low;
       stall_mark_unsure = unsure;
       stall_mark_epoch = reset_epoch;
+    endtask
+
+    // Checks the last read against the clocks held since the clk domain left rst_n. In the clock in
+    // which it leaves, the clk copy of enable is still at its reset value, so that clock never counts
+    // and the read is at most one less than the clocks held. Release 1.0 counted every one of them.
+    task check_stalls_left_out(string where);
+      longint limit;
+
+      if (!held_at_end)
+        fail($sformatf("bench: no descriptor held when the clk domain left rst_n (%s)", where));
+      if (stall_mark_epoch != reset_epoch)
+        fail($sformatf("bench: rst_n since the read of STALL_COUNT %s", where));
+      if (stall_mark_setup - COUNTER_LAG < held_last_edge + 2)
+        fail($sformatf("bench: read of STALL_COUNT %s begun %0d clocks after the last held clock",
+                       where, stall_mark_setup - held_last_edge));
+
+      limit = held_since_end - 1;
+      if (stall_mark_value > limit)
+        fail($sformatf("STALL_COUNT reads %0d %s, so it counts the clock in which the clk domain left rst_n (at most %0d of the %0d clocks held since then)",
+                       stall_mark_value, where, limit, held_since_end));
+      $display("stalls %s: STALL_COUNT %0d, at most %0d of %0d held clocks", where, stall_mark_value, limit,
+               held_since_end);
     endtask
 
     task test_stalls();
@@ -2701,6 +2759,7 @@ module ffe_tb;
       wait_taken();
       drain();
       check_stalls("after rst_n with enable 1");
+      check_stalls_left_out("after rst_n with enable 1");
       check_counters_exact();
       $display("stalls: %0d exact reads of STALL_COUNT", stall_exact_checks);
     endtask
