@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and ha
 requirements and the plan. They worked concrete cases through it and reported faults that
 they could show. A second reading of the plan later added S1 to S3. The plans for spare cells
 and the metal-only change (Release 1.1) and for power recovery (Release 1.2) were each read once
-against the block, which added E1 to E5 and G1 to G5. Each row gives the failing case, its
-severity, the fix now in the plan, and the test or run that covers it.
+against the block, which added E1 to E5 and G1 to G5, and the bench's survivors of Release 1.2
+added M1 to M5. Each row gives the failing case, its severity, the fix now in the plan, and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +300,58 @@ and the bench change belonging in the patch.
        the ECO stage, its stops, the wire comparison and the spare map stay for the next
        change, which gets its own configuration then.
      - the lock check in CI and in the release run; the scripts' cases in CI
+
+Release 1.2.1: the bench's survivors
+------------------------------------
+
+Sign-off's mutant run of Release 1.2 left five survivors, and the ``stalls`` run was held not to
+tell the two STALL_COUNT definitions apart after ``rst_n``. Before the bench is frozen for the
+next all-layer revision, each was worked through against the interface, with the design
+unchanged. Each row gives the case, its severity, the outcome and what covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Mutant 14, export-buffer lane 0 written in every clock of the assembler's clock: with
+       the buffer at all 64 beats the write lands on the oldest beat still to be read. The
+       bench never filled the buffer, since a port held low stops it at 63.
+     - medium
+     - A case opens the port for 1 to 5 clocks between long holds, so that 2 or 5 beats leave
+       and the next vector fills the buffer while the stores still hold vectors.
+     - ``export_full.txt`` in the run ``cases``; sign-off's mutant run (caught)
+   * - M2
+     - Mutant 97, the assembler's gate closed in reset: from a power-up state with a take
+       pending and nothing to send, the assembler is never reset and a bank loses its first
+       vector.
+     - medium
+     - The two sweep runs start from seeds that draw such a state and end one flow on each
+       bank first. The catch depends on the start the seed draws (tb/README, Random start).
+     - runs ``reset_sweep`` and ``counter_sweep``; the gate check; sign-off's mutant run
+       (caught)
+   * - M3
+     - Mutants 22 and 108, entry 3's tail term of its gate enable stuck at 1 and inverted:
+       entry 3 loads while it is empty.
+     - low
+     - None possible at the ports: the loads reach no vector that leaves, because a compute
+       never meets a full store. They cost power only.
+     - the bank proofs (no bank output can differ); the gate check; ``tb/pending``
+   * - M4
+     - Mutant 102, bank 0's gate held open by its store-valid term: registers behind it reload
+       the values they hold.
+     - low
+     - None possible at the ports; power only.
+     - the bank proofs; the gate check; ``tb/pending``
+   * - M5
+     - The ``stalls`` run's last read allowed the whole unsure stretch after ``rst_n``, so it
+       was held not to tell Release 1.0's count from 1.1's there.
+     - low
+     - The range already left out the clock in which the clk domain leaves ``rst_n``. The run
+       now also counts the held clocks at the ports and requires at most one fewer.
+     - run ``stalls``; ``make bench-fail-cases`` (a copy with 1.0's count after ``rst_n``)
