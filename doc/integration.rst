@@ -6,6 +6,8 @@ beside its flow table and classifier. This page is what the chip team works from
 the pins, the clocks and budgets, resets, power, scan, the spare cells and the views that we
 hand off. Figures come from the sign-off of Release 1.2 (run records of power recovery, the
 clock tree, flow timing and hold, and the timing views) unless a line names another run.
+Release 1.2.1 changes only the testbench: its build gave the same final database and the same
+views, all but the GDS with Release 1.2's checksums, so every figure here holds for it.
 
 Outline
 -------

@@ -9,15 +9,27 @@ one per 400GbE port.
 
 ![Placed layout of Release 1.2 with its standard cells in grey: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the logic in the centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/placed.png)
 
+**Release 1.2.1** changes the testbench and the project's own checks, and nothing of the
+design: the RTL, constraints, flow and layout are those of Release 1.2. Its commit is 71508f7.
+A whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 71508f7 with an empty
+build folder rebuilt the design from synthesis to GDS, gave a final database (def, v and odb)
+identical to Release 1.2's and hand-off views with Release 1.2's checksums (all but the GDS,
+which carries its date), ran the project's own checks and ended in **SIGNOFF PASS**
+(`signoff/ffe.toml`, 28 passed) in 32 minutes on this machine's 15 cores. No recorded figure
+moved, so `runs/signoff.csv` is unchanged. `signoff run --release` on that build ended in
+**SIGNOFF PASS** with 29 checks passed, `lock` and `record` among them, in 24 minutes. Commits
+after 71508f7 change documents and run records only. The record is
+`runs/r14_bench_survivors.rst`.
+
 **Release 1.2** is an all-layer revision for power: the banks' wide register groups get clock
-gates of their own, with the function of Release 1.1 and every locked target unchanged. Its
-design is that of commit ec39bfd: a whole `make signoff` from a clean checkout with an empty
-build folder rebuilt it from synthesis to GDS, ran the project's own checks, wrote the
-hand-off views and ended in **SIGNOFF PASS** (`signoff/ffe.toml`, 28 passed) in 31 minutes on
-this machine's 15 cores. `signoff run --release` on that build, from a checkout of 1383dec
-(the renewed `runs/signoff.csv`), ended in **SIGNOFF PASS** with 29 checks passed, `lock`
-and `record` among them, in 22 minutes. Commits after ec39bfd change documents and
-run records only. A second build of the same flow in another folder gave a final database
+gates of their own, with the function of Release 1.1 and every locked target unchanged. It
+stays at commit c050b8d, and its design is that of commit ec39bfd: a whole `make signoff` from
+a clean checkout with an empty build folder rebuilt it from synthesis to GDS, ran the project's
+own checks, wrote the hand-off views and ended in **SIGNOFF PASS** (`signoff/ffe.toml`, 28
+passed) in 31 minutes on this machine's 15 cores. `signoff run --release` on that build, from a
+checkout of 1383dec (the renewed `runs/signoff.csv`), ended in **SIGNOFF PASS** with 29 checks
+passed, `lock` and `record` among them, in 22 minutes. Commits after ec39bfd change documents
+and run records only. A second build of the same flow in another folder gave a final database
 (def, v and odb) identical to it. The records are `runs/r10_power_recovery.rst`,
 `runs/r11_clock_tree.rst`, `runs/r12_flow_timing_and_hold.rst` and `runs/r13_timing_views.rst`.
 
@@ -29,7 +41,33 @@ The specification is in `doc/` (the plan with floorplan, clocking, power recover
 cells, the interface, the design review and the integration notes), the run records in
 `runs/`.
 
-## What changed since Release 1.1
+## What changed in Release 1.2.1
+
+Only the bench and the project's own checks, so that the bench can be frozen for the next
+all-layer revision with the tests that it lacked (`tb/README.rst`, Mutant survivors, Release
+1.2.1):
+
+* A descriptor case fills the export buffer to all 64 beats while vectors wait in the stores,
+  which backpressure alone never does. It catches sign-off's survivor 14 (export-buffer lane 0
+  written in idle clocks).
+* The two sweep runs start from power-up states of their own seeds and end one flow on each
+  bank first. They catch survivor 97 (the assembler's gate closed in reset).
+* The `stalls` run counts the held clocks at the ports after `rst_n` and requires STALL_COUNT
+  below them. A copy with Release 1.0's count after `rst_n` fails it (`make bench-fail-cases`).
+* A clock-gate check outside sign-off's bench (`make gate-check`, `make gate-check-cases`)
+  asserts every RTL gate against the plan's rule for it. It fails on survivors 22, 108 and 102,
+  which change only when a gate opens, and on 97.
+* Bank proofs (`make bank-proofs`) show that survivors 22, 108 and 102 change no bank output.
+
+| Sign-off's bench checks | Release 1.2 | Release 1.2.1 |
+|---|---|---|
+| mutants caught, all modules (at least 85%) | 28 of 30 | 29 of 30 |
+| mutants caught, control logic (at least 70%) | 17 of 20, 1 proved | 18 of 20, 1 proved |
+| survivors | 14, 22, 97, 102, 108 | 22, 102, 108 |
+| lines and branches covered | 100%, 100% | 100%, 100% |
+| bench runs, simulation time | 12, 2.1 s | 12, 2.0 s |
+
+## What changed in Release 1.2
 
 * Each bank's four flow-end store entries, its loaded row and its result row have a clock
   gate of their own in the RTL, on `clk` beside the bank gate, taking the bank gate's enable
@@ -52,8 +90,8 @@ cells, the interface, the design review and the integration notes), the run reco
 
 ## Targets and results
 
-Figures from the sign-off of Release 1.2 (clean build of ec39bfd) and the project's own checks
-in the same run. The rows from standard-cell power on are this release's own targets; the
+Figures from the sign-off of Release 1.2.1 (clean build of 71508f7) and the project's own
+checks in the same run, all equal to Release 1.2's, since the final database is the same. The rows from standard-cell power on are this release's own targets; the
 others are the specification's.
 
 | Target | Limit | Measured | Status |
@@ -93,15 +131,29 @@ RTL clock gates with their test enables checked, proved equal at synthesis and o
 netlist, simulated at gate level and in scan shift; the standard-cell power target; the clock
 tree traced and within 320 ps; the flow timed as sign-off and the hold padding traced to its
 causes; setup margin; timing views that hold at the ports; the review table of the Release 1.2
-plan (G1 to G5); sign-off and the hand-off views of the new layout.
+plan (G1 to G5); sign-off and the hand-off views of the new layout. For Release 1.2.1: tests
+that catch survivors 14 and 97; the `stalls` run's check after `rst_n`; the clock-gate check and
+the bank proofs for the three survivors that only change a gate, with their reasons in
+`tb/pending`; the review rows M1 to M5; sign-off of the unchanged design with the new bench.
 
 Open, and the weaknesses known:
 
-* Two new mutants survive, both on the last store entry's gate enable. Sign-off's proof finds
-  an output that they change, but no run of the bench reaches that sequence, and the bench is
-  locked for this release. They stand in `tb/pending` with that reason. Three survivors of
-  Release 1.1 remain (`tb/README.rst`). The clock-gate check, which runs outside the sign-off
-  bench, fails on both new survivors and on the two of Release 1.1 that change a gate.
+* Three mutants survive sign-off's run: 22 and 108 (entry 3's tail term of its gate enable)
+  and 102 (bank 0's store-valid term of its gate enable). They change only when a clock gate
+  opens, which no port shows, and the bench may not look inside the design. The bank proofs
+  show that no bank output can differ, and the clock-gate check fails on all three. Sign-off's
+  proof reports a difference (at a pin of a cut cell, clocks 362 and 259; 108 undecided) and
+  its further analysis ends without a verdict, so they stand in `tb/pending` with reasons that
+  start with 'tool:'.
+* The sweep runs catch survivor 97 only from the power-up state that their seed draws in
+  sign-off's mutant bench (16 of seeds 1 to 300 do). A change of the design's registers can
+  move it, and the seeds must then be checked again.
+* The first step of each sweep run moved the rest in time: `reset_sweep` checks 212 vectors in
+  its random last phase where it checked 272, and `counter_sweep` ends at 94,391 clocks
+  (95,483). No phase or step was removed.
+* The clock-gate check runs in the four-state simulator only, and the rules of the bank,
+  assembler and read gates are written from the signals that form the RTL's enables. The bank
+  proofs replace the assembler by its take rule and leave the SRAM read data free.
 * The tree builder's top level depends on the placement: on one placement, small changes moved
   the insertion by about 20 ps either way. Release 1.2 meets 320 ps with 17.1 ps to spare; a
   change of netlist or placement should be judged at the final clock check.
@@ -124,8 +176,6 @@ Open, and the weaknesses known:
   metal to the cells' pins.
 * SRAM timing rests on typical-only views derated by 10%, and power and IR on the stated SRAM
   powers: these figures are estimates. Power is judged at TT only, without glitches.
-* The `stalls` run cannot tell the two STALL_COUNT definitions apart in the clocks after
-  `rst_n` before the configuration is applied (`tb/README.rst`).
 * A spare flop taken by a later change would be outside the scan chains.
 * In functional mode most scan outputs are unknown until their chain's last flop is written
   (integration notes).
@@ -137,19 +187,21 @@ The test command, which CI runs, is:
     make ci
 
 It runs the project's own checks (`pytest` on the reference model and on the check scripts'
-cases, and the clock-gate check on the RTL and on its patched cases, `make gate-check` and
-`make gate-check-cases`), `signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutants`,
-synthesis and the layout through the spare cells, the equivalence of the synthesized and the
-placed netlists with the RTL, the early sign-off on the placed design, and the floorplan and scan
-check. It takes about 5 minutes, plus about 50 s for the clock-gate check.
+cases, the clock-gate check on the RTL and on its patched cases, `make gate-check` and `make
+gate-check-cases`, and the bench's failing copies, `make bench-fail-cases`), `signoff run
+signoff/ffe.toml --only lock,design,bench,coverage,mutants`, synthesis and the layout through
+the spare cells, the equivalence of the synthesized and the placed netlists with the RTL, the
+early sign-off on the placed design, and the floorplan and scan check.
 
 `make signoff` rebuilds everything from synthesis to GDS, runs the project's own checks
 (floorplan and scan, clock tree with the 320 ps target, SLVT share, top layer, scan shift,
-control outputs, the hold report with its 1.2 bound), writes the hand-off views (`make
-handoff`), reads them back (`make try-views`) and runs sign-off. On this machine's 15 cores
+control outputs, the hold report with its 1.2 bound, the clock-gate check and its cases, the
+bench's failing copies and the bank proofs), writes the hand-off views (`make handoff`), reads
+them back (`make try-views`) and runs sign-off. On this machine's 15 cores
 that took 31 minutes. `make hold-report` breaks the hold delay cells down by class,
-`make try-views` reads the hand-off views back as a user would, and `make model` runs the
-Murphi models (outside CI). A metal-only change goes through `make eco-layout`, `make
+`make try-views` reads the hand-off views back as a user would, `make bank-proofs` proves
+whether a change of the bank (a patch listed in `formal/bank_changes.txt`) can show at any bank
+output, and `make model` runs the Murphi models (outside CI). A metal-only change goes through `make eco-layout`, `make
 eco-stops` and `make eco-signoff` with its own patches in `eco/` and its own sign-off
 configuration (integration notes, Metal-only changes).
 
@@ -158,5 +210,6 @@ configuration (integration notes, Metal-only changes).
 The project needs the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is
 signed off. Synthesis, layout, simulation and equivalence run on the tools listed, with their
 versions and the step each runs, in `tools/README.rst`. OpenROAD extracts the routed layout
-and draws the layout pictures, and KLayout merges the GDS. The kit is the ASAP7 platform of the installed OpenROAD flow scripts
+and draws the layout pictures, KLayout merges the GDS, and Yosys with ABC runs the bank
+proofs, where the equivalence checker gave no verdict (`tools/README.rst`). The kit is the ASAP7 platform of the installed OpenROAD flow scripts
 (`$FLOW_HOME/platforms/asap7`), read in place; `apt-get install rumur` gives the model checker.
