@@ -57,13 +57,13 @@
     "plusargs": [
       "+test=workload",
       "+test=sameslot +seed=2",
-      "+test=latency +seed=3",
+      "+test=latency +seed=3 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=bursts +seed=4",
       "+test=config +seed=5",
-      "+test=gap +seed=6",
+      "+test=gap +seed=6 +verilator+rand+reset+2 +verilator+seed+55",
       "+test=resets +seed=7",
-      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=counter_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+55",
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2",
+      "+test=counter_sweep +seed=9 +verilator+rand+reset+2",
       "+test=mixed +seed=10",
       "+test=cases +seed=11",
       "+test=stalls +seed=12"

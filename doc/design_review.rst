@@ -331,9 +331,10 @@ unchanged. Each row gives the case, its severity, the outcome and what covers it
        pending and nothing to send, the assembler is never reset and a bank loses its first
        vector.
      - medium
-     - The two sweep runs start from seeds that draw such a state and end one flow on each
-       bank first. The catch depends on the start the seed draws (tb/README, Random start).
-     - runs ``reset_sweep`` and ``counter_sweep``; the gate check; sign-off's mutant run
+     - The runs ``latency`` and ``gap`` start from seeds that draw such a state and end one
+       flow on each bank first. The catch depends on the start the seed draws (tb/README,
+       Random start).
+     - runs ``latency`` and ``gap``; the gate check; sign-off's mutant run
        (caught)
    * - M3
      - Mutants 22 and 108, entry 3's tail term of its gate enable stuck at 1 and inverted:

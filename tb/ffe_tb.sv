@@ -1360,6 +1360,7 @@ module ffe_tb;
       worst = 0;
       best = 1000;
       configure(32, 2, 1'b1);
+      end_flow_each_bank();
       ready_mode = 0;
       gen_min_frames = 1'b0;
       gen_global_time = 1'b0;
@@ -1623,6 +1624,8 @@ module ffe_tb;
       int slot;
       int index;
 
+      configure(32, 0, 1'b1);
+      end_flow_each_bank();
       ready_mode = 0;
       gen_min_frames = 1'b0;
       for (int unit = 0; unit < 32; unit++) begin
@@ -1879,7 +1882,6 @@ module ffe_tb;
       sweep_pclk = 12;
       void'($value$plusargs("sweep_clk=%d", sweep_clk));
       configure(rng.range(2, 31), rng.range(0, 8), 1'b1);
-      end_flow_each_bank();
       ready_mode = 0;
       gen_min_frames = 1'b0;
       gen_global_time = 1'b0;
@@ -2006,7 +2008,6 @@ module ffe_tb;
       sweep_pclk = 14;
       void'($value$plusargs("sweep_clk=%d", sweep_clk));
       configure(rng.range(2, 31), rng.range(0, 8), 1'b1);
-      end_flow_each_bank();
       traffic_setup_mixed();
       ready_mode = 0;
 
