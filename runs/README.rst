@@ -135,7 +135,7 @@ are in the files named in the first column.
      - 0
      - 0
      - 6,339 (cells), 61,213 (core), 63,721 (die)
-   * - r14_bench_survivors (71508f7, release 1.2.1, bench only)
+   * - r14_bench_survivors (8d6dd51, release 1.2.1, bench only)
      - sign-off, SIGNOFF PASS, final database equal to r11's
      - +58.9
      - 0

@@ -4,7 +4,7 @@ Bench survivors of Release 1.2
 Sign-off's mutant run of Release 1.2 named five survivors: 14, 22, 97, 102 and 108. Before
 the bench is frozen for the next all-layer job, each got a test or a proof, with the design
 unchanged. Figures are from sign-off's bench, coverage and mutant checks on the working tree
-before and after the change, and from the release build of Release 1.2.1 (71508f7).
+before and after the change, and from the release build of Release 1.2.1 (8d6dd51).
 
 Cause and fix
 -------------
@@ -24,11 +24,15 @@ records 16 to 19 leave as those of the vector taken last::
 Mutant 97 leaves the assembler's gate closed in reset. From a power-up state with a take
 pending and nothing to send, the assembler is never reset, and the bank named in the take pops
 its empty store on every clock and loses its first vector. A vector of the other bank opens the
-gate and clears the take, so the runs that end their first flow on one bank missed it. The two
-sweep runs now end one flow on each bank first, from power-up states drawn by
-``+verilator+seed+17`` and ``+verilator+seed+55``::
+gate and clears the take, so the runs that end their first flow on one bank missed it. The runs
+``latency`` and ``gap`` now start from power-up states drawn by ``+verilator+seed+17`` and
+``+verilator+seed+55`` and end one flow on each bank first::
 
-  1 vectors of bank 1 never left (waited 20000 clocks), the first for slot 877
+  FAIL at 19117.157 ns (clk edge 20273, test latency): 1 vectors of bank 1 never left (waited 20000 clocks), the first for slot 717
+
+The step was first tried at the start of the two sweep runs. There it moved their random last
+phases in time, and ``reset_sweep`` checked 212 vectors instead of 272, so it went to
+``latency`` and ``gap``, whose work after it does not depend on time.
 
 Mutants 22, 108 and 102 change only when a clock gate opens. The clock-gate check (``make
 gate-check``) asserts every RTL gate's enable against the plan's rule for it and fails on all
@@ -77,8 +81,8 @@ bank gate
 Release runs
 ------------
 
-A clean checkout of 71508f7 with an empty build folder ran ``make signoff
-SIGNOFF_ARGS=--record`` in 32 minutes on 15 cores. The final ``ffe.def``, ``ffe.v`` and
+A clean checkout of 8d6dd51 with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--record`` in 34 minutes on 15 cores. The final ``ffe.def``, ``ffe.v`` and
 ``ffe.odb`` have the same SHA-256 as Release 1.2's clean build of ec39bfd, and every hand-off
 view but the GDS has the checksum in Release 1.2's manifest (``ffe.v`` a215546..., ``ffe.spef``
 d9c8057...). The project's own checks gave Release 1.2's figures (insertion 302.9 ps at SS,
@@ -92,9 +96,13 @@ SLVT 4.1%), and the new ones passed::
 No figure moved, so ``runs/signoff.csv`` stays as it was. ``signoff run --release`` on the same
 build::
 
-  PASS  mutants      2 of 2 items passed, 1395 s
+  PASS  mutants      2 of 2 items passed, 1412 s
   PASS  record       24 of 24 items passed, 0 s
   SIGNOFF PASS ffe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+An earlier build, of 71508f7, had the new first step in the two sweep runs. It gave the same
+final database and also ended in SIGNOFF PASS (28 passed in 32 minutes, and 29 at
+``--release``), with 97 caught by ``reset_sweep``.
 
 Not done, and weaknesses
 ------------------------
@@ -104,10 +112,9 @@ Not done, and weaknesses
   which can lie only at a pin of a cut cell, and its further analysis ends without a verdict.
 * The catch of 97 depends on the power-up state that the seed draws in sign-off's mutant bench
   (16 of seeds 1 to 300 catch it). A change of the design's registers can move it.
-* Adding the first step moved the rest of each sweep run in time. The random resets of
-  ``reset_sweep``'s last phase now land elsewhere in the traffic, and it checks 212 vectors
-  there where it checked 272; ``counter_sweep`` ends at 94,391 clocks (95,483). No phase, step
-  or count was removed.
+* The new first step moves the rest of ``latency`` and ``gap`` in time. Both check two vectors
+  more, and ``latency`` ends 11 clocks sooner (3,718 against 3,729), since its nine
+  configuration changes and its counter reads, which wait on ``pclk``, fall at other phases.
 * The bank proofs replace the assembler by its take rule and leave the SRAM read data free, and
   they do not model the SRAMs' extra clocks under 102. The equivalence checker gave no verdict
   on this step (``tools/README.rst``).

@@ -9,16 +9,17 @@ one per 400GbE port.
 
 ![Placed layout of Release 1.2 with its standard cells in grey: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the logic in the centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/placed.png)
 
-**Release 1.2.1** changes the testbench and the project's own checks, and nothing of the
-design: the RTL, constraints, flow and layout are those of Release 1.2. Its commit is 71508f7.
-A whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 71508f7 with an empty
-build folder rebuilt the design from synthesis to GDS, gave a final database (def, v and odb)
-identical to Release 1.2's and hand-off views with Release 1.2's checksums (all but the GDS,
-which carries its date), ran the project's own checks and ended in **SIGNOFF PASS**
-(`signoff/ffe.toml`, 28 passed) in 32 minutes on this machine's 15 cores. No recorded figure
-moved, so `runs/signoff.csv` is unchanged. `signoff run --release` on that build ended in
-**SIGNOFF PASS** with 29 checks passed, `lock` and `record` among them, in 24 minutes. Commits
-after 71508f7 change documents and run records only. The record is
+**Release 1.2.1** changes the testbench and the project's own checks, and nothing of the design:
+the RTL, constraints, flow and layout are those of Release 1.2. Its commit is 8d6dd51. A whole
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 8d6dd51 with an empty build folder
+rebuilt the design from synthesis to GDS, gave a final database (def, v and odb) identical to
+Release 1.2's and hand-off views with Release 1.2's checksums (all but the GDS, which carries
+its date), ran the project's own checks and ended in **SIGNOFF PASS** (`signoff/ffe.toml`, 28
+passed) in 34 minutes on this machine's 15 cores. No recorded figure moved, so
+`runs/signoff.csv` is unchanged. `signoff run --release` on that build ended in **SIGNOFF PASS**
+with 29 checks passed, `lock` and `record` among them, in 25 minutes. Commits after 8d6dd51
+change documents and run records only. An earlier build, of 71508f7, which had the new first
+step in the two sweep runs, passed both runs as well. The record is
 `runs/r14_bench_survivors.rst`.
 
 **Release 1.2** is an all-layer revision for power: the banks' wide register groups get clock
@@ -50,8 +51,8 @@ all-layer revision with the tests that it lacked (`tb/README.rst`, Mutant surviv
 * A descriptor case fills the export buffer to all 64 beats while vectors wait in the stores,
   which backpressure alone never does. It catches sign-off's survivor 14 (export-buffer lane 0
   written in idle clocks).
-* The two sweep runs start from power-up states of their own seeds and end one flow on each
-  bank first. They catch survivor 97 (the assembler's gate closed in reset).
+* The runs `latency` and `gap` start from power-up states of their own seeds and end one flow
+  on each bank first. They catch survivor 97 (the assembler's gate closed in reset).
 * The `stalls` run counts the held clocks at the ports after `rst_n` and requires STALL_COUNT
   below them. A copy with Release 1.0's count after `rst_n` fails it (`make bench-fail-cases`).
 * A clock-gate check outside sign-off's bench (`make gate-check`, `make gate-check-cases`)
@@ -90,7 +91,7 @@ all-layer revision with the tests that it lacked (`tb/README.rst`, Mutant surviv
 
 ## Targets and results
 
-Figures from the sign-off of Release 1.2.1 (clean build of 71508f7) and the project's own
+Figures from the sign-off of Release 1.2.1 (clean build of 8d6dd51) and the project's own
 checks in the same run, all equal to Release 1.2's, since the final database is the same. The rows from standard-cell power on are this release's own targets; the
 others are the specification's.
 
@@ -145,12 +146,12 @@ Open, and the weaknesses known:
   proof reports a difference (at a pin of a cut cell, clocks 362 and 259; 108 undecided) and
   its further analysis ends without a verdict, so they stand in `tb/pending` with reasons that
   start with 'tool:'.
-* The sweep runs catch survivor 97 only from the power-up state that their seed draws in
-  sign-off's mutant bench (16 of seeds 1 to 300 do). A change of the design's registers can
-  move it, and the seeds must then be checked again.
-* The first step of each sweep run moved the rest in time: `reset_sweep` checks 212 vectors in
-  its random last phase where it checked 272, and `counter_sweep` ends at 94,391 clocks
-  (95,483). No phase or step was removed.
+* The runs `latency` and `gap` catch survivor 97 only from the power-up state that their seed
+  draws in sign-off's mutant bench (16 of seeds 1 to 300 do). A change of the design's registers
+  can move it, and the seeds must then be checked again.
+* The new first step moves the rest of `latency` and `gap` in time. Both check two vectors
+  more, and `latency` ends 11 clocks sooner (3,718 against 3,729), since its nine
+  configuration changes and its counter reads, which wait on `pclk`, fall at other phases.
 * The clock-gate check runs in the four-state simulator only, and the rules of the bank,
   assembler and read gates are written from the signals that form the RTL's enables. The bank
   proofs replace the assembler by its take rule and leave the SRAM read data free.
