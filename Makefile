@@ -407,28 +407,31 @@ gate-check:
 	$(PYTHON) scripts/gate_check.py logs --dir $(GATE_CHECK_DIR)/rtl/sim --runs $(words $(GATE_CHECK_TESTS)) || status=1; \
 	exit $$status
 
+# The cases run four at a time, each on a copy of its own
+GATE_CHECK_CASE_JOBS ?= 4
+
 gate-check-cases:
 	@test -n "$(GATE_CHECK_CASES)" || { echo "no patch in tests/cases/gate_check"; exit 1; }
-	@status=0; \
-	for patch in $(GATE_CHECK_CASES); do \
-	  name=$$(basename $$patch .patch); dir=$(GATE_CHECK_DIR)/cases/$$name; \
-	  expect=$$(sed -n '1s/^Gate check must fail with: //p' $$patch); \
-	  rm -rf $$dir; mkdir -p $$dir; \
-	  if [ -z "$$expect" ]; then echo "FAIL $$name: its first line names no failure"; status=1; continue; fi; \
-	  $(PYTHON) scripts/eco_copy.py --patch $$patch --out $$dir > $$dir/copy.log 2>&1 \
-	    || { echo "FAIL $$name: no patched copy"; tail -3 $$dir/copy.log; status=1; continue; }; \
-	  $(PYTHON) scripts/gate_check.py design --design $$dir/design.json --checker $(GATE_CHECKER) \
-	    --out $$dir/gate_check.json $(GATE_CHECK_CASE_TESTS) > /dev/null || { status=1; continue; }; \
-	  if $(call GATE_CHECK_SIM,$$dir) > $$dir/sim.log 2>&1; then \
-	    echo "FAIL $$name: every run passed the gate check"; status=1; \
-	  elif $(PYTHON) scripts/gate_check.py logs --dir $$dir/sim --runs $(words $(GATE_CHECK_CASE_TESTS)) \
-	      --expect "$$expect" > $$dir/result.txt; then \
-	    echo "ok   $$name"; head -1 $$dir/result.txt; \
-	  else \
-	    echo "FAIL $$name"; cat $$dir/result.txt; status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j $(GATE_CHECK_CASE_JOBS) \
+	  $(addprefix gate-check-case-,$(basename $(notdir $(GATE_CHECK_CASES))))
+
+gate-check-case-%:
+	@patch=tests/cases/gate_check/$*.patch; name=$*; dir=$(GATE_CHECK_DIR)/cases/$*; \
+	expect=$$(sed -n '1s/^Gate check must fail with: //p' $$patch); \
+	rm -rf $$dir; mkdir -p $$dir; \
+	if [ -z "$$expect" ]; then echo "FAIL $$name: its first line names no failure"; exit 1; fi; \
+	$(PYTHON) scripts/eco_copy.py --patch $$patch --out $$dir > $$dir/copy.log 2>&1 \
+	  || { echo "FAIL $$name: no patched copy"; tail -3 $$dir/copy.log; exit 1; }; \
+	$(PYTHON) scripts/gate_check.py design --design $$dir/design.json --checker $(GATE_CHECKER) \
+	  --out $$dir/gate_check.json $(GATE_CHECK_CASE_TESTS) > /dev/null || exit 1; \
+	if $(call GATE_CHECK_SIM,$$dir) > $$dir/sim.log 2>&1; then \
+	  echo "FAIL $$name: every run passed the gate check"; exit 1; \
+	elif $(PYTHON) scripts/gate_check.py logs --dir $$dir/sim --runs $(words $(GATE_CHECK_CASE_TESTS)) \
+	    --expect "$$expect" > $$dir/result.txt; then \
+	  echo "ok   $$name: $$(head -1 $$dir/result.txt | sed 's/^ *//')"; \
+	else \
+	  echo "FAIL $$name"; cat $$dir/result.txt; exit 1; \
+	fi
 
 # Changes of the RTL that one bench run must catch: each patch in tests/cases/bench_fails names
 # its run and the text of the failure in its first line. The run goes on a patched copy in the
