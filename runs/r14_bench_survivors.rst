@@ -61,7 +61,7 @@ survivors                                     14, 22, 97, 102,     22, 102, 108
                                               108
 lines and branches covered                    100% and 100%        100% and 100%
 bench runs                                    12                   12
-simulation time of the 12 runs                2.09 s               1.97 s
+simulation time of the 12 runs                2.09 s               2.30 s
 clocks of the run ``cases``                   5,889                13,641
 ============================================  ===================  ===================
 

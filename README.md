@@ -18,9 +18,9 @@ its date), ran the project's own checks and ended in **SIGNOFF PASS** (`signoff/
 passed) in 34 minutes on this machine's 15 cores. No recorded figure moved, so
 `runs/signoff.csv` is unchanged. `signoff run --release` on that build ended in **SIGNOFF PASS**
 with 29 checks passed, `lock` and `record` among them, in 25 minutes. Commits after 8d6dd51
-change documents and run records only. An earlier build, of 71508f7, which had the new first
-step in the two sweep runs, passed both runs as well. The record is
-`runs/r14_bench_survivors.rst`.
+change documents and run records only, and the clock-gate check's cases run four at a time (same
+cases and verdicts). An earlier build, of 71508f7, which had the new first step in the two sweep
+runs, passed both runs as well. The record is `runs/r14_bench_survivors.rst`.
 
 **Release 1.2** is an all-layer revision for power: the banks' wide register groups get clock
 gates of their own, with the function of Release 1.1 and every locked target unchanged. It
@@ -66,7 +66,7 @@ all-layer revision with the tests that it lacked (`tb/README.rst`, Mutant surviv
 | mutants caught, control logic (at least 70%) | 17 of 20, 1 proved | 18 of 20, 1 proved |
 | survivors | 14, 22, 97, 102, 108 | 22, 102, 108 |
 | lines and branches covered | 100%, 100% | 100%, 100% |
-| bench runs, simulation time | 12, 2.1 s | 12, 2.0 s |
+| bench runs, simulation time in Verilator | 12, 2.1 s | 12, 2.3 s |
 
 ## What changed in Release 1.2
 
@@ -192,7 +192,9 @@ cases, the clock-gate check on the RTL and on its patched cases, `make gate-chec
 gate-check-cases`, and the bench's failing copies, `make bench-fail-cases`), `signoff run
 signoff/ffe.toml --only lock,design,bench,coverage,mutants`, synthesis and the layout through
 the spare cells, the equivalence of the synthesized and the placed netlists with the RTL, the
-early sign-off on the placed design, and the floorplan and scan check.
+early sign-off on the placed design, and the floorplan and scan check. On a clean clone of
+65d1cd6 with an empty home folder it took 5 minutes 30 seconds (4 minutes 36 seconds in
+Release 1.2).
 
 `make signoff` rebuilds everything from synthesis to GDS, runs the project's own checks
 (floorplan and scan, clock tree with the 320 ps target, SLVT share, top layer, scan shift,
