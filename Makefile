@@ -9,6 +9,11 @@ THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
+# The layout is closed at the 1.2 GHz grade's clk period, the shorter of the two; the
+# constraints read it from CLK_PERIOD_PS, which comes from the grade's design description
+FLOW_DESIGN := design_1g2.json
+export CLK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(json.load(open("$(FLOW_DESIGN)"))["clocks"][0]["period_ns"] * 1000))')
+
 include tools/tools.mk
 
 PNR_DIR := $(BUILD)/pnr
@@ -18,7 +23,7 @@ SHIFT_SDC := constraints/ffe_shift.sdc
 ROUTE_THREADS := 8
 LAYOUT_THREADS := 4
 SUM_DIR := $(BUILD)/sums
-FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_chains.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_chains.tcl $(FLOW_DESIGN)
 LAYOUT_VIEWS := $(STACK_LEF) $(STACK_DIR)/make_tracks_m7.tcl $(STACK_DIR)/setRC_m7.tcl $(MACRO_VIEWS)
 PNR_ENV := BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(SYNTH_DIR)/ffe.v) \
   TECH_LEF=$(abspath $(STACK_LEF)) STACK_DIR=$(abspath $(STACK_DIR)) \
@@ -256,6 +261,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory try-views || status=1; \
 	$(MAKE) --no-print-directory gate-check gate-check-cases bench-fail-cases bank-proofs || status=1; \
+	$(SIGNOFF) run signoff/ffe_1g2.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -361,9 +367,9 @@ eco-stops: $(ECO_FINAL_DIR)/ffe.odb
 	  echo "ok   router violations: $$(cat $(ECO_STOPS_DIR)/route/eco_metal.stop)"; \
 	else echo "FAIL router violations: the stage did not stop for them"; status=1; fi; \
 	cp $(ECO_PNR_DIR)/eco_metal.odb $(ECO_PNR_DIR)/eco_metal.rpt $(ECO_STOPS_DIR)/slack/; \
-	sed -e 's/^set clk_period 943$$/set clk_period 600/' -e 's#^set constraints_dir .*#set constraints_dir $(abspath constraints)#' \
+	sed -e 's#^set constraints_dir .*#set constraints_dir $(abspath constraints)#' \
 	  $(FUNC_SDC) > $(ECO_STOPS_DIR)/slack/ffe_func_600.sdc; \
-	$(ECO_ENV) ECO_DIR=$(abspath $(ECO_STOPS_DIR))/slack SDC_FILE=$(abspath $(ECO_STOPS_DIR))/slack/ffe_func_600.sdc \
+	$(ECO_ENV) CLK_PERIOD_PS=600 ECO_DIR=$(abspath $(ECO_STOPS_DIR))/slack SDC_FILE=$(abspath $(ECO_STOPS_DIR))/slack/ffe_func_600.sdc \
 	  THREADS=$(LAYOUT_THREADS) $(PNR_CMD) flow/eco_timing.tcl > $(ECO_STOPS_DIR)/slack/eco_timing.log 2>&1; \
 	if grep -q "^negative slack" $(ECO_STOPS_DIR)/slack/eco_timing_ffe_func_600.stop 2>/dev/null; then \
 	  echo "ok   negative slack: $$(cut -c1-150 $(ECO_STOPS_DIR)/slack/eco_timing_ffe_func_600.stop)"; \
@@ -499,7 +505,7 @@ check-floorplan: $(PNR_DIR)/spares.odb
 
 # Sign-off of constraints and taps on the placed design, and of the bench
 early: $(PNR_DIR)/place_global.odb
-	$(SIGNOFF) run signoff/ffe.toml --early $(PNR_DIR)/place_global.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/ffe_1g2.toml --early $(PNR_DIR)/place_global.def --out $(BUILD)/signoff/early
 
 bench:
 	$(SIGNOFF) run signoff/ffe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci

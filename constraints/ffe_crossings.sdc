@@ -23,7 +23,12 @@ proc synchronizer_inputs {clock} {
   return $pins
 }
 
-set crossing_bound 943
+# One clk period of the speed grade in every mode (CLK_PERIOD_PS, as in the
+# functional constraints)
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+  error "ffe_crossings.sdc: CLK_PERIOD_PS (the clk period in ps) is not set"
+}
+set crossing_bound $::env(CLK_PERIOD_PS)
 
 # pclk to clk
 set clk_synchronizers [synchronizer_inputs clk]

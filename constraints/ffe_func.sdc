@@ -1,7 +1,13 @@
 # Functional mode
 set constraints_dir [file dirname [file normalize [info script]]]
 
-set clk_period 943
+# The clk period is the speed grade's, in ps: CLK_PERIOD_PS from sign-off's mode
+# variables or from the flow's environment (943 for the 1.06 GHz grade, 833 for
+# the 1.2 GHz grade). There is no default, so a run without it stops here.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+  error "ffe_func.sdc: CLK_PERIOD_PS (the clk period in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
 source [file join $constraints_dir ffe_clocks.sdc]
 
 # Scan enable is low in normal operation, so the scan muxes pass the

@@ -100,7 +100,7 @@ if {$trial in {wrapper budgets budgets_mean}} {
 # Wrapper with a flop on every port, on ideal clocks of the functional mode
 if {$trial eq "wrapper"} {
   link_design ffe_wrapper
-  create_clock -name clk -period 943 [get_ports clk]
+  create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
   create_clock -name pclk -period 10000 [get_ports pclk]
   set_clock_uncertainty -setup 28 [get_clocks clk]
   set_clock_uncertainty -setup 300 [get_clocks pclk]
