@@ -53,7 +53,8 @@ endif
 .PHONY: eqcheck-synth equivalence sim-rtl
 
 # Synthesis
-$(SYNTH_DIR)/ffe.v: tools/synth.tcl $(wildcard $(DESIGN_JSON)) $(RTL_FILES) $(wildcard constraints/*.sdc) $(MACRO_VIEWS) $(STACK_LEF)
+# The constraints' clk period is the flow's grade (FLOW_DESIGN, CLK_PERIOD_PS in the main Makefile)
+$(SYNTH_DIR)/ffe.v: tools/synth.tcl $(wildcard $(DESIGN_JSON)) $(FLOW_DESIGN) $(RTL_FILES) $(wildcard constraints/*.sdc) $(MACRO_VIEWS) $(STACK_LEF)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	FFE_RTL_FILES="$(if $(wildcard $(DESIGN_JSON)),,$(RTL_FILES))" \
