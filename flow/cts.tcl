@@ -395,7 +395,7 @@ proc chain_order {index} {
           if {$parity == 0} {
             lappend found $inst
           }
-        } elseif {$depth < 4 && [regexp {^(BUF|HB|INV)} $cell] && ![string match scan_*_buffer_* [$inst getName]]} {
+        } elseif {$depth < 12 && [regexp {^(BUF|HB|INV)} $cell] && ![string match scan_*_buffer_* [$inst getName]]} {
           lappend chain_buffers [$inst getName]
           set next_parity [expr {[string match INV* $cell] ? 1 - $parity : $parity}]
           lappend nets [list [[$inst findITerm Y] getNet] $next_parity [expr {$depth + 1}]]

@@ -4,11 +4,18 @@
 Reads the endpoint slacks that sign-off's timing run leaves in its sta.tsv (one file per mode
 and corner) and sorts every endpoint below the threshold into the first class whose start and
 end patterns match it. An endpoint that fits no class is an error, so the list stays complete.
+Exit 0 when every endpoint below the threshold has a class, 1 when one has none, 2 when the
+file can't be read.
 """
 import argparse
 import fnmatch
 import pathlib
 import sys
+
+
+def fail(message):
+    print(f"path_classes: {message}", file=sys.stderr)
+    sys.exit(2)
 
 # class, start pattern, end pattern (fnmatch on sign-off's pin names)
 CLASSES = [
@@ -42,10 +49,14 @@ def read_slacks(path, side, check):
         if fields[0] != "slack":
             continue
         if len(fields) < 7:
-            raise SystemExit(f"{path}:{number}: unparsed slack line: {line!r}")
+            fail(f"{path}:{number}: unparsed slack line: {line!r}")
+        try:
+            slack = float(fields[4])
+        except ValueError:
+            fail(f"{path}:{number}: slack is not a number: {line!r}")
         if fields[1] != side or fields[2] != check:
             continue
-        rows.append((float(fields[4]), fields[5], fields[6]))
+        rows.append((slack, fields[5], fields[6]))
     return rows
 
 
@@ -66,10 +77,10 @@ def main():
     args = parser.parse_args()
     check = args.check or ("setup" if args.side == "max" else "hold")
     if not args.tsv.is_file():
-        raise SystemExit(f"path_classes: no file {args.tsv}")
+        fail(f"no file {args.tsv}")
     rows = read_slacks(args.tsv, args.side, check)
     if not rows:
-        raise SystemExit(f"path_classes: {args.tsv} has no {args.side} {check} slack")
+        fail(f"{args.tsv} has no {args.side} {check} slack")
     classes = {}
     unmatched = []
     for slack, end, start in rows:
