@@ -2,7 +2,7 @@
 // or straight into the output queue when the FIFO is empty and no read is in flight. The output
 // queue holds three beats, of which the first drives exp_*; a read is issued only when the
 // queue will have room for its data whatever exp_ready does, which keeps exp_ready away from
-// the macro pins and still gives one beat per clock.
+// the macro pins and still gives one beat per clock. In the queue, exp_ready only selects last.
 module ffe_export (
   input  logic         clk,
   input  logic         wclk,
@@ -36,9 +36,9 @@ module ffe_export (
   logic               arrive;
   logic [255:0]       arrive_data;
   logic [2:0]         shifted_valid;
-  logic [2:0]         insert;
+  logic [2:0]         held_insert;
   logic [1:0]         occupancy;
-  logic [2:0]         out_valid_d;
+  logic [2:0]         drained_insert;
 
   always_ff @(posedge clk) begin
     rst_local_n <= rst_n;
@@ -93,45 +93,53 @@ module ffe_export (
   assign arrive      = read_inflight | bypass;
   assign arrive_data = read_inflight ? read_data : beat_data;
 
-  assign shifted_valid = drain ? {1'b0, out_valid[2:1]} : out_valid;
-  assign insert[0]     = arrive & ~shifted_valid[0];
-  assign insert[1]     = arrive & shifted_valid[0] & ~shifted_valid[1];
-  assign insert[2]     = arrive & shifted_valid[1] & ~shifted_valid[2];
-  assign out_valid_d   = shifted_valid | insert;
+  // exp_ready arrives late in the clock, so every flop that it reaches has two next states made
+  // from flops alone, one for a held and one for a taken head beat, and exp_ready selects last.
+  // The unit reset goes into both states, and both are kept nets, because synthesis otherwise
+  // merges exp_ready into a load enable ahead of its buffer tree.
+  (* keep *) logic [2:0]         held_valid, drained_valid;
+  (* keep *) logic [2:0][255:0]  held_data, drained_data;
+
+  // head beat held
+  assign held_insert[0] = arrive & ~out_valid[0];
+  assign held_insert[1] = arrive & out_valid[0] & ~out_valid[1];
+  assign held_insert[2] = arrive & out_valid[1] & ~out_valid[2];
+  assign held_valid     = {3{rst_local_n}} & (out_valid | held_insert);
+  assign held_data[0]   = held_insert[0] ? arrive_data : out_data[0];
+  assign held_data[1]   = held_insert[1] ? arrive_data : out_data[1];
+  assign held_data[2]   = held_insert[2] ? arrive_data : out_data[2];
+
+  // head beat taken
+  assign shifted_valid     = out_valid[0] ? {1'b0, out_valid[2:1]} : out_valid;
+  assign drained_insert[0] = arrive & ~shifted_valid[0];
+  assign drained_insert[1] = arrive & shifted_valid[0] & ~shifted_valid[1];
+  assign drained_insert[2] = arrive & shifted_valid[1] & ~shifted_valid[2];
+  assign drained_valid     = {3{rst_local_n}} & (shifted_valid | drained_insert);
+  assign drained_data[0]   = drained_insert[0] ? arrive_data :
+                             out_valid[0] ? out_data[1] : out_data[0];
+  assign drained_data[1]   = drained_insert[1] ? arrive_data :
+                             out_valid[0] ? out_data[2] : out_data[1];
+  assign drained_data[2]   = drained_insert[2] ? arrive_data : out_data[2];
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n)
-      out_valid <= 3'd0;
-    else
-      out_valid <= out_valid_d;
-  end
-
-  always_ff @(posedge clk) begin
-    if (insert[0])
-      out_data[0] <= arrive_data;
-    else if (drain)
-      out_data[0] <= out_data[1];
-    if (insert[1])
-      out_data[1] <= arrive_data;
-    else if (drain)
-      out_data[1] <= out_data[2];
-    if (insert[2])
-      out_data[2] <= arrive_data;
+    out_valid <= exp_ready ? drained_valid : held_valid;
+    out_data  <= exp_ready ? drained_data : held_data;
   end
 
   assign exp_valid = out_valid[0];
   assign exp_data  = out_data[0];
 
   // beat position on the port, for the vector counter
+  logic [1:0]            next_beat;
+  (* keep *) logic [1:0] held_beat, drained_beat;
+
+  assign next_beat    = (out_beat == 2'd2) ? 2'd0 : out_beat + 2'd1;
+  assign held_beat    = rst_local_n ? out_beat : 2'd0;
+  assign drained_beat = !rst_local_n ? 2'd0 : out_valid[0] ? next_beat : out_beat;
+
   always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
-      out_beat <= 2'd0;
-      done_q   <= 1'b0;
-    end else begin
-      done_q <= drain & (out_beat == 2'd2);
-      if (drain)
-        out_beat <= (out_beat == 2'd2) ? 2'd0 : out_beat + 2'd1;
-    end
+    out_beat <= exp_ready ? drained_beat : held_beat;
+    done_q   <= exp_ready ? rst_local_n & out_valid[0] & (out_beat == 2'd2) : 1'b0;
   end
 
   assign vector_done = done_q;
