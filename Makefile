@@ -34,7 +34,7 @@ PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # sign-off, with every option it has.
 EXTRACT_CMD ?= openroad -no_init -no_splash -exit
 
-.PHONY: all ci test model bench early check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
+.PHONY: all ci test model bench early rtl-equal check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
 
 all: place
 
@@ -260,7 +260,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory try-views || status=1; \
-	$(MAKE) --no-print-directory gate-check gate-check-cases bench-fail-cases bank-proofs || status=1; \
+	$(MAKE) --no-print-directory gate-check gate-check-cases bench-fail-cases bank-proofs rtl-equal || status=1; \
 	$(SIGNOFF) run signoff/ffe_1g2.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
@@ -488,6 +488,21 @@ bank-proofs:
 	for result in $$(sed 's/.* > \([^ ]*\.txt\) .*/\1/' $(BANK_PROOF_DIR)/jobs.sh); do \
 	  cat $$result; tail -n 1 $$result | grep -q ': FAIL' && status=1; \
 	done; exit $$status
+
+# The RTL of Release 1.3 against Release 1.2.1's (commit 8d6dd51): the export and the
+# counters were restructured with the same registers, so every register and output must
+# be the same function. Needs the repository's history.
+RELEASE_1_2_1 := 8d6dd51
+RTL_EQUAL_DIR := $(BUILD)/rtl_equal
+rtl-equal:
+	@rm -rf $(RTL_EQUAL_DIR) && mkdir -p $(RTL_EQUAL_DIR)/reference
+	git archive $(RELEASE_1_2_1) rtl | tar -x -C $(RTL_EQUAL_DIR)/reference
+	@status=0; \
+	$(PYTHON) formal/prove_export_equal.py --reference $(RTL_EQUAL_DIR)/reference/rtl/ffe_export.sv --expect equal \
+	  --out $(RTL_EQUAL_DIR)/export || status=1; \
+	$(PYTHON) formal/prove_arith_equal.py --reference $(RTL_EQUAL_DIR)/reference/rtl --expect equal \
+	  --out $(RTL_EQUAL_DIR)/arith || status=1; \
+	exit $$status
 
 # Picture of the placed layout, with the spare cells marked
 picture: $(PNR_DIR)/spares.odb
