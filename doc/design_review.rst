@@ -356,3 +356,66 @@ unchanged. Each row gives the case, its severity, the outcome and what covers it
      - The range already left out the clock in which the clk domain leaves ``rst_n``. The run
        now also counts the held clocks at the ports and requires at most one fewer.
      - run ``stalls``; ``make bench-fail-cases`` (a copy with 1.0's count after ``rst_n``)
+
+Review of the Release 1.3 plan: a 1.2 GHz grade
+-----------------------------------------------
+
+The plan closes one layout at clk 833 ps and signs it off at both 833 and 943 ps. It was read
+once against the Release 1.2.1 block, its sign-off records, the locked testbench and the sign-off
+rules. Each row gives the failing case, its severity, the fix taken into the plan and what
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A registered ``exp_ready`` breaks the export handshake. A beat is taken at every edge
+       where ``exp_valid`` and ``exp_ready`` are both high, so ``exp_ready`` sampled at an edge
+       must already steer every output-stage flop. Registered, the same beat leaves twice and
+       the drain rate halves, which the ``cases`` run and ``export_refill`` fail. The path keeps
+       only 335 ps at 833 ps with the 470 ps budget.
+     - high
+     - ``exp_ready`` stays a same-clock input and is the last select of every output-stage
+       flop, whose two next states (head beat taken, head beat held) come from flops. The
+       export's registers are unchanged and proved equal to Release 1.2.1's.
+     - the export runs of the locked testbench; ``make rtl-equal``; sign-off's setup and hold
+       on ``exp_ready`` at both periods
+   * - S2
+     - No stage can be added between issue and compute. In ``bank_read_spacing`` (slots 4 and
+       8 alternating) a third descriptor on a slot would read the old row, and the store would
+       stall once per flow (``bank_store_rate``, ``sameslot``).
+     - high
+     - No stage is added. The timestamp difference and its leading one stay in the read stage;
+       a prefix subtractor and a carry-select leading-one search were tried there and gained
+       no more than the spread between netlists, so the subtract stays as synthesis builds it
+       and placement repair closes the path.
+     - the locked testbench's ``sameslot``, ``cases`` and ``latency`` runs; sign-off's setup
+       at 833 ps
+   * - S3
+     - Port budgets scaled with the period would leave the chip's side 12% faster, which the
+       wire between blocks is not, and figures written by the project would be held by no
+       locked file. A shared design description would run the grade's bench, gate simulation,
+       mutants and power at 943 ps.
+     - medium
+     - The specification's absolute budgets (425 and 470 ps) stand at 833 ps. The grade's
+       limits are locked, and its configuration has its own design description at 0.833 ns.
+       The constraints take the period from the configuration's mode variable.
+     - the lock check; sign-off's sdc, slack and power checks of both configurations; the test
+       that the grade's design description differs from the base's only in clk
+   * - S4
+     - A counter split at bit 16 with a registered carry adds a pending-carry state that no run
+       of the locked testbench reaches (the workload ends at 59,550 clocks), and the high half
+       would lag three clocks against the interface's two.
+     - medium
+     - No split and no new register. The increment carries into the upper bits through a
+       parallel-prefix (Sklansky) network of kept nets, proved equal to the plain 32-bit sum.
+       The network above bit 16 is still out of the testbench's reach, so mutants there can
+       survive.
+     - equivalence of synthesis with the RTL; ``make rtl-equal`` (counters against Release
+       1.2.1's); the arithmetic proof's failing cases

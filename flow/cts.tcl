@@ -268,9 +268,9 @@ set macro_floor [expr {$latest_register - $macro_clock_spread}]
 set tap_master [$db findMaster $macro_tap_buffer]
 
 # Drivers above a gate's clock pin, nearest first, as long as they are buffers
-proc clock_drivers {gate levels} {
+proc clock_drivers {gate levels {pin CLK}} {
   set drivers {}
-  set net [[$gate findITerm CLK] getNet]
+  set net [[$gate findITerm $pin] getNet]
   for {set level 0} {$level < $levels} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -289,7 +289,7 @@ proc clock_drivers {gate levels} {
 
 # A tap buffer beside the driver at the given level takes its input net and
 # drives the gate alone. Returns the buffer.
-proc tap_gate {gate driver} {
+proc tap_gate {gate driver {pin CLK}} {
   global tap_master
   set block [ord::get_db_block]
   set name "[$gate getName]_tap"
@@ -298,7 +298,7 @@ proc tap_gate {gate driver} {
   set net [odb::dbNet_create $block "${name}_clock"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  set clock_iterm [$gate findITerm CLK]
+  set clock_iterm [$gate findITerm $pin]
   $clock_iterm disconnect
   $clock_iterm connect $net
   $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
@@ -306,8 +306,8 @@ proc tap_gate {gate driver} {
   return $buffer
 }
 
-proc untap_gate {gate buffer leaf} {
-  set clock_iterm [$gate findITerm CLK]
+proc untap_gate {gate buffer leaf {pin CLK}} {
+  set clock_iterm [$gate findITerm $pin]
   $clock_iterm disconnect
   $clock_iterm connect $leaf
   set net [[$buffer findITerm Y] getNet]
@@ -344,6 +344,116 @@ estimate_parasitics -placement
 set kept $tapped
 puts [format "macro clocks: latest register %.1f ps, floor %.1f ps, %d of %d gates tapped higher" \
   $latest_register $macro_floor $tapped [llength $macro_gates]]
+
+# Port registers at the mean clock
+# The ingress registers' leaves came 23 ps after the mean at FF in the first
+# tree of the 833 ps layout, and hold repair padded the descriptor inputs
+# into the setup budget of desc_valid. A leaf of port registers that lies
+# outside the window at either corner gets a tap buffer beside one of its
+# drivers higher up, at the level that brings it nearest the mean.
+proc is_port_register {inst} {
+  global port_registers
+  foreach pattern $port_registers {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc register_clock_mean {scene} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set late [late_clock_arrival [get_pins [string map {\\ ""} "[$inst getName]/CLK"]] $scene]
+    if {$late ne ""} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+# The largest distance of a leaf's registers from the mean, over the corners
+proc leaf_offset {registers means} {
+  set offset 0.0
+  foreach inst $registers {
+    set pin [get_pins [string map {\\ ""} "[$inst getName]/CLK"]]
+    foreach {scene mean} $means {
+      set offset [expr {max($offset, abs([clk_arrival $pin $scene] - $mean))}]
+    }
+  }
+  return $offset
+}
+set port_means {}
+foreach corner $timing_corners {
+  set scene [string tolower $corner]
+  lappend port_means $scene [register_clock_mean $scene]
+}
+set port_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![is_port_register $inst] || [is_spare $inst]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend port_leaves [[$clock getNet] getName] $inst
+}
+set port_taps 0
+set port_leaf_lines {}
+dict for {leaf_name registers} $port_leaves {
+  set leaf [$block findNet $leaf_name]
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  set before [leaf_offset $registers $port_means]
+  if {$before <= $port_register_window} {
+    continue
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set drivers [clock_drivers $leaf_driver $port_tap_levels A]
+  set best ""
+  set best_offset $before
+  for {set level 1} {$level <= [llength $drivers]} {incr level} {
+    set buffer [tap_gate $leaf_driver [lindex $drivers [expr {$level - 1}]] A]
+    estimate_parasitics -placement
+    set after [leaf_offset $registers $port_means]
+    untap_gate $leaf_driver $buffer $parent A
+    if {$after < $best_offset - 1.0} {
+      set best $level
+      set best_offset $after
+    }
+  }
+  if {$best ne ""} {
+    tap_gate $leaf_driver [lindex $drivers [expr {$best - 1}]] A
+    incr port_taps
+  }
+  estimate_parasitics -placement
+  set line [format "port leaf %s: %d registers, %.1f to %.1f ps from the mean, tap level %s" \
+    $leaf_name [llength $registers] $before $best_offset [expr {$best eq "" ? "none" : $best}]]
+  puts $line
+  lappend port_leaf_lines $line
+}
+set port_offset 0.0
+dict for {leaf_name registers} $port_leaves {
+  set port_offset [expr {max($port_offset, [leaf_offset $registers $port_means])}]
+}
+puts [format "port registers: %d leaves, %d tapped, at most %.1f ps from the mean" \
+  [dict size $port_leaves] $port_taps $port_offset]
 
 # Scan re-stitch by clock leaf
 # The chains were stitched by place after global placement, before the gate
@@ -538,6 +648,9 @@ write_report cts [concat [cell_lines] [list \
   "scan_links_across_leaves_after $links_after" \
   "scan_restitch_buffers_removed $restitch_removed" \
   "macro_gates_tapped $kept" \
+  "port_leaves [dict size $port_leaves]" \
+  "port_leaves_tapped $port_taps" \
+  [format "port_register_offset_ps %.1f" $port_offset] \
   [format "macro_clock_floor_ps %.1f" $macro_floor]] \
   [corner_timing_lines]]
 

@@ -36,9 +36,14 @@ foreach bterm [$block getBTerms] {
   set buffer [[lindex $loads 0] getInst]
   if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
     lappend unbuffered [$bterm getName]
-  } else {
-    $buffer setDoNotTouch 1
+    continue
   }
+  foreach pattern $slow_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      $buffer swapMaster [[ord::get_db] findMaster $slow_port_buffer]
+    }
+  }
+  $buffer setDoNotTouch 1
 }
 if {[llength $unbuffered] > 0} {
   error "ports without a buffer: [lrange $unbuffered 0 9] ([llength $unbuffered] in all)"

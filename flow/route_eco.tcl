@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # it so come from the make include of the tools (HOLD_REPAIR_ARGS).
 set hold_repair_args [setting_from_env HOLD_REPAIR_ARGS ""]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_repair_setup_margin {*}$hold_repair_args
 repair_limits -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 foreach inst $locked {

@@ -144,6 +144,14 @@ set scan_enable_port scan_en
 # check stops only where the tree is lost
 set scan_enable_fanout_limit 96
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+# The descriptor data inputs reach the ingress registers through one gate,
+# about 25 ps at FF, and hold there needs about 45 ps (the two clock paths'
+# derates, 8 ps of uncertainty and the flop's hold). Hold repair padded them
+# at the register inputs, which desc_valid shares, and took the setup slack
+# of desc_valid at 833 ps. Their port buffers are delay cells instead, on the
+# branch that has some 250 ps of setup slack.
+set slow_port_buffer HB2xp67_ASAP7_75t_R
+set slow_ports {desc_data*}
 # Synchronizer flops (ffe_sync instances, u_sync*, the reset capture pairs)
 # are matched by name and kept away from chain ends.
 set sync_pattern {(?i)sync}
@@ -208,6 +216,12 @@ set macro_clock_spread 64
 # above the gate's own buffer
 set macro_tap_levels 2
 set macro_tap_buffer BUFx12f_ASAP7_75t_SL
+# Port budgets count from the mean register clock, so a leaf of port
+# registers further than this from it at either corner takes a tap higher in
+# the tree, up to port_tap_levels above its own buffer
+set port_registers {u_ingress.* u_export.out_* u_export.done_q* rst_sync*}
+set port_register_window 8
+set port_tap_levels 2
 # Setup slack kept in hand at the tree for the wires to come: with none, the
 # worst path lost 78 ps on global routes and missed by 36 ps.
 set setup_margin 30
@@ -216,6 +230,8 @@ set setup_margin 30
 # the chip. On the same parasitics the layout tool's timer reads the SRAM
 # inputs up to 0.9 ps better than sign-off's, so the repair aims at 11.
 set hold_margin 11
+# Hold repair keeps this much setup slack at SS where it pads
+set hold_repair_setup_margin 22
 set hold_cells {HB*_ASAP7_75t_*}
 # Slew and load repair after the tree keeps a tenth of each limit in hand
 # for the routes to come.
