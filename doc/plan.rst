@@ -5,8 +5,9 @@ The feature engine turns a stream of packet descriptors into one fixed-size vect
 Each packet of a flow becomes a 16-bit record in that flow's slot, and when the flow ends (end
 flag, N records, or 32 records) the engine exports a header beat and the 32 records to the
 classifier. The chip has four engines, one per 400GbE port. This block is one engine,
-implemented flat as a single level named ``ffe``, on ASAP7 with the metal stack cut to M7, at
-943 ps.
+implemented flat as a single level named ``ffe``, on ASAP7 with the metal stack cut to M7. It
+comes in two speed grades, clk at 943 ps (1.06 GHz) and at 833 ps (1.2 GHz), from one RTL and
+one layout, which is closed at 833 ps and signed off at both periods.
 
 What is seen at the ports and registers (formats, handshakes, reset behaviour, order and
 latency) is specified in Agena-FFE interface. This document is the rest of the specification:
@@ -18,7 +19,8 @@ Sizes and rates
 ============================  ==================================================================
 Item                          Value
 ============================  ==================================================================
-clk                           943 ps (1.06 GHz), entering at the southwest corner
+clk                           943 ps (1.06 GHz) or 833 ps (1.2 GHz), entering at the southwest
+                              corner
 pclk                          10 ns, asynchronous to clk, APB only
 slots                         1,024; bank = ``slot[0]``, row = ``slot[9:1]`` (512 rows)
 NUM_BANKS                     2 (the RTL also builds 4: bank = ``slot[1:0]``, 256 rows)
@@ -167,6 +169,15 @@ stage. A descriptor that read takes its last timestamp from the read register. T
 formed without a shifter: with L the leading-one position of the unshifted difference and u the
 gap unit, the code is 0 when the difference is 0 or L < u, and ``min(15, L - u + 1)`` otherwise.
 
+At 833 ps the read stage is the bank's longest: the state macro's output comes about 240 ps
+after its clock (derated), the 32-bit subtract takes about 400 ps and the leading-one search
+about 110 ps, against 805 ps less setup. A prefix subtractor and a carry-select search by bytes
+were tried in its place and gained no more than the spread between netlists, so the stage
+keeps the subtract that synthesis builds, and placement repair sizes the path. The forward loop
+has about 150 ps to spare at 833 ps and the compute stage's worst path into the flow-end store
+about 15 ps. The event counters carry into their upper bits through a parallel-prefix network,
+so an increment is about eight gates deep.
+
 Decisions settled by the bank model:
 
 * The result register is also the write-back register, with a pending flag. A forward takes its
@@ -253,7 +264,7 @@ Clocks, resets and modes
 ==========  =======  ============================================================================
 Clock       Period   Sinks
 ==========  =======  ============================================================================
-clk         943 ps   everything except the APB side; one ICG per bank pipeline (its flops and its
+clk         833 ps   everything except the APB side; one ICG per bank pipeline (its flops and its
                      ten macros), and beside it on clk one for each of the bank's four store
                      entries, its loaded row and its result row (see Power recovery); one on the
                      assembler (its flops and the export buffer's write clock) and one on the
@@ -289,15 +300,31 @@ Port budgets
 Port budgets count from the mean clock arrival at the port registers, which is how the chip
 will balance the block's clock pin against its own tree. The clk budgets leave:
 
-==================  =====================  ================================================
-Path                Budget                 Left for the block (943 ps less 28 ps uncertainty)
-==================  =====================  ================================================
-``desc_*`` in       425 ps input delay     490 ps to the ingress register, about 150 ps used
-``desc_ready`` out  425 ps output delay    490 ps from its flop
-``exp_*`` out       470 ps output delay    445 ps from the output stage
-``exp_ready`` in    470 ps input delay     445 ps into the output stage and read control
-``rst_n`` in        425 ps input delay     490 ps to the first capture flop
-==================  =====================  ================================================
+The budgets are absolute, the same at both grades, so what is left shrinks by 110 ps at 833 ps.
+The layout is closed with the 833 ps figures, and every 943 ps check is looser.
+
+==================  =====================  ==========================  ==========================
+Path                Budget                 Left at 943 ps              Left at 833 ps
+                                           (less 28 ps uncertainty)    (less 28 ps uncertainty)
+==================  =====================  ==========================  ==========================
+``desc_*`` in       425 ps input delay     490 ps to the ingress       380 ps
+                                           register
+``desc_ready`` out  425 ps output delay    490 ps from its flop        380 ps
+``exp_*`` out       470 ps output delay    445 ps from the output      335 ps
+                                           stage
+``exp_ready`` in    470 ps input delay     445 ps into the output      335 ps
+                                           stage and read control
+``rst_n`` in        425 ps input delay     490 ps to the first         380 ps
+                                           capture flop
+==================  =====================  ==========================  ==========================
+
+At 833 ps ``exp_ready`` is the last select of every output-stage flop: both next states, with
+the head beat taken and with it held, are formed from flops, so the port's 335 ps pay for its
+buffer tree and one multiplexer. The descriptor data inputs pass one gate to the ingress
+registers, about 25 ps at FF, while hold there needs about 45 ps (both clock paths' 5%
+derates, 8 ps of uncertainty and the flop's hold), so their port buffers are delay cells
+(HB2xp67). Padding them at the register inputs, which ``desc_valid`` shares, took the setup
+slack of ``desc_valid``.
 
 The export output stage, the ingress register and the reset capture flops sit beside their
 pins. Because the budgets count from the mean arrival, these registers must stay on the
@@ -388,6 +415,13 @@ every clock pin within 64 ps of the latest register at SS. The SRAMs are then cl
 ps ahead of the registers that feed them. The tree uses SLVT buffers and a double-spacing rule,
 except on the nets into macro pins, where a double-spaced wire took three tracks of a pin edge
 and overflowed.
+
+Port budgets count from the mean register clock, so the port registers (ingress, export output
+stage, reset capture) must sit near it: within 37.2 ps at 833 ps, inside sign-off's 41.65 ps
+(5% of the period). After the macro taps, each leaf net of port registers that lies more than
+8 ps from the mean at either corner gets a tap buffer beside one of its two drivers above it,
+at the level that brings it nearest the mean. In the first 833 ps tree the ingress leaves came
+up to 23 ps after the mean at FF.
 
 Hold is repaired once, on the routed and extracted layout, as an ECO: the delay cells are
 placed among the locked cells and only their nets are routed again, with 10 ps kept in hand
