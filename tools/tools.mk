@@ -78,6 +78,26 @@ equivalence: eqcheck-synth
 eqcheck-synth: $(SYNTH_DIR)/ref.v
 	cd "$$(realpath $(SYNTH_DIR)/..)" && $(EQCHECK) --config $(notdir $(SYNTH_DIR))/eqcheck.yaml
 
+# Equivalence of the synthesized netlist with an earlier release's RTL (REFERENCE_RTL, a
+# folder with the same file names), for RTL changes that keep every register. The
+# netlist, its hints and the job file are copied one folder below REFERENCE_DIR.
+REFERENCE_RTL ?=
+REFERENCE_DIR ?= $(BUILD)/reference_equivalence
+.PHONY: eqcheck-reference equivalence-reference
+equivalence-reference: eqcheck-reference
+
+eqcheck-reference: $(SYNTH_DIR)/ffe.v
+	@test -n "$(REFERENCE_RTL)" -a -d "$(REFERENCE_RTL)" || { echo "REFERENCE_RTL is not a folder: '$(REFERENCE_RTL)'"; exit 1; }
+	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)/synth
+	cp -r $(SYNTH_DIR)/ffe.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/eqcheck.yaml $(REFERENCE_DIR)/synth/
+	$(GATESYN) ref --top ffe $(addprefix --lib ,$(CELL_LIBS) $(MACRO_VIEWS)) -G NUM_BANKS=$(NUM_BANKS) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) --threads $(THREADS) -o $(REFERENCE_DIR)/synth/ref.v \
+	  --findings $(REFERENCE_DIR)/synth/ref.findings $(patsubst rtl/%,$(REFERENCE_RTL)/%,$(RTL_FILES)) \
+	  > $(REFERENCE_DIR)/ref.log 2>&1 || { tail -20 $(REFERENCE_DIR)/ref.log; exit 1; }
+	cd "$$(realpath $(REFERENCE_DIR))" && $(EQCHECK) --config synth/eqcheck.yaml > eqcheck.out 2>&1 \
+	  || { tail -5 eqcheck.out; exit 1; }
+	@grep -h 'Verdict' $(REFERENCE_DIR)/eqcheck.out
+
 # RTL simulation, one run for each entry of the bench's plusargs; a run
 # passes on exit 0 with BENCH PASS as its last line
 sim-rtl:
