@@ -491,7 +491,8 @@ bank-proofs:
 
 # The RTL of Release 1.3 against Release 1.2.1's (commit 8d6dd51): the export and the
 # counters were restructured with the same registers, so every register and output must
-# be the same function. Needs the repository's history.
+# be the same function, and the synthesized netlist must equal the older RTL too. Needs
+# the repository's history.
 RELEASE_1_2_1 := 8d6dd51
 RTL_EQUAL_DIR := $(BUILD)/rtl_equal
 rtl-equal:
@@ -502,6 +503,8 @@ rtl-equal:
 	  --out $(RTL_EQUAL_DIR)/export || status=1; \
 	$(PYTHON) formal/prove_arith_equal.py --reference $(RTL_EQUAL_DIR)/reference/rtl --expect equal \
 	  --out $(RTL_EQUAL_DIR)/arith || status=1; \
+	$(MAKE) --no-print-directory equivalence-reference REFERENCE_RTL=$(RTL_EQUAL_DIR)/reference/rtl \
+	  REFERENCE_DIR=$(RTL_EQUAL_DIR)/netlist || status=1; \
 	exit $$status
 
 # Picture of the placed layout, with the spare cells marked
