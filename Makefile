@@ -34,7 +34,7 @@ PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # sign-off, with every option it has.
 EXTRACT_CMD ?= openroad -no_init -no_splash -exit
 
-.PHONY: all ci test model bench early rtl-equal check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
+.PHONY: all ci ci-checks ci-layout test model bench early rtl-equal check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
 
 all: place
 
@@ -528,8 +528,16 @@ early: $(PNR_DIR)/place_global.odb
 bench:
 	$(SIGNOFF) run signoff/ffe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-# What CI runs on every landing
-ci: check-tests gate-check gate-check-cases bench-fail-cases bench $(PNR_DIR)/place_global.odb equivalence equivalence-placed early check-floorplan
+# What CI runs on every landing: the checks and the layout through the spare cells, side by
+# side, each in its own order and build folders
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-checks ci-layout
+
+ci-checks:
+	$(MAKE) --no-print-directory -j 1 check-tests gate-check gate-check-cases bench-fail-cases bench
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 $(PNR_DIR)/place_global.odb equivalence equivalence-placed early check-floorplan
 
 # Murphi models of the bank pipeline and the flow-end hand-off (outside CI)
 model:
