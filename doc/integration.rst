@@ -4,10 +4,10 @@ Integration notes
 The block is one feature engine. The chip places four of them, one per 400GbE port, each
 beside its flow table and classifier. This page is what the chip team works from: the outline,
 the pins, the clocks and budgets, resets, power, scan, the spare cells and the views that we
-hand off. Figures come from the sign-off of Release 1.2 (run records of power recovery, the
-clock tree, flow timing and hold, and the timing views) unless a line names another run.
-Release 1.2.1 changes only the testbench: its build gave the same final database and the same
-views, all but the GDS with Release 1.2's checksums, so every figure here holds for it.
+hand off. The block comes in two speed grades from one layout: clk at 833 ps (1.20 GHz) and at
+943 ps (1.06 GHz). The layout is closed at 833 ps, and every check at 943 ps is looser, so a chip
+of either grade takes the same views. Figures come from the sign-off of Release 1.3 (run records
+of the grade's feasibility, RTL and closure) unless a line names another run.
 
 Outline
 -------
@@ -49,9 +49,10 @@ Exact pin positions are in the LEF abstract. Every signal pin has a buffer besid
 Clocks
 ------
 
-``clk`` (943 ps, 1.06 GHz) and ``pclk`` (10 ns) are asynchronous to each other. Inside the block
-``clk`` reaches its registers after this insertion delay from the pin, with the board-side
-driver of the constraints (a BUFx2) in front of the pin:
+``clk`` (833 ps at 1.20 GHz, or 943 ps at 1.06 GHz) and ``pclk`` (10 ns) are asynchronous to
+each other. Inside the block ``clk`` reaches its registers after this insertion delay from the
+pin, with the board-side driver of the constraints (a BUFx2) in front of the pin. It does not
+depend on the grade:
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +62,17 @@ driver of the constraints (a BUFx2) in front of the pin:
      - Latest register
      - Earliest sink (an SRAM)
    * - SS
-     - 265.0 ps
-     - 302.9 ps
-     - 234.5 ps
+     - 250.9 ps
+     - 289.9 ps
+     - 232.4 ps
    * - FF
-     - 180.2 ps
-     - 213.9 ps
-     - 160.8 ps
+     - 168.3 ps
+     - 199.8 ps
+     - 155.5 ps
 
 The SRAM clock pins are clocked up to 65 ps ahead of the latest register on purpose, to cover
 the SRAMs' 55 ps hold time; the spread of all clock pins stays within the 80 ps skew limit.
-For ``pclk`` the mean arrival is 79.8 ps at SS and 51.5 ps at FF. The spare flops are ``clk``
+For ``pclk`` the mean arrival is 83.5 ps at SS and 54.6 ps at FF. The spare flops are ``clk``
 sinks and lie within the registers' spread. Mean arrivals are from
 ``make try-views`` on the release build, the others from the project's clock check in the
 release sign-off.
@@ -84,6 +85,9 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers, as sign-off measures them.
+They are absolute and the same at both grades, so at 833 ps the block keeps 110 ps less of each
+than at 943 ps (plan, Port budgets). The port registers lie within 16.6 ps of the mean arrival
+at every corner.
 An input budget is the time after that edge by which the chip delivers the signal at the pin,
 and an output budget is the time that the block takes from that edge to its pin. Minimum
 delays are 0 ps on both sides, so the chip's registers must hold their outputs until its own
@@ -123,7 +127,10 @@ hold margin is met.
 
 The SDC of each mode is written from the committed constraints (``constraints/ffe_func.sdc``
 and ``ffe_shift.sdc``) by ``make handoff`` and carries every budget, the clocks, their
-uncertainty (setup 28 ps on ``clk``, 300 ps on ``pclk``, hold 8 ps) and the 5% derate. The
+uncertainty (setup 28 ps on ``clk``, 300 ps on ``pclk``, hold 8 ps) and the 5% derate. They
+are written at 833 ps. For the 943 ps grade the chip sets the clk period to 943 ps and the
+crossings' bound (the ``set_max_delay`` between ``clk`` and ``pclk``) to 943 ps; the committed
+constraints do both from ``CLK_PERIOD_PS``. The
 constraints assume a BUFx2 driving each input and 5 fF on each output.
 
 Resets
@@ -144,13 +151,28 @@ Power
 VDD and VSS are fed from M7. The block's M7 straps pass through the chip's feed points, which
 lie on a 30 um grid: VDD at x = 32.916 + 30 k um (k = 0 to 8) and VSS at x = 17.916 + 30 k um
 (k = 0 to 9), each at y = 2.160 + 30 j um (j = 0 to 7), in core coordinates plus the origin
-above. The static drop inside the block, fed at those points with the workload's power,
-was 2.13% (14.9 mV) on VDD and 1.64% (11.5 mV) on VSS in the sign-off of Release 1.2, of the
-3% per rail that block and chip share. The chip's grid down to the feed points may therefore
-drop 0.87% on VDD and 1.36% on VSS. The power at the workload is 79.9 mW at TT: 64.2 mW for
-the SRAMs at their stated figures and 15.65 mW for the standard cells (clock network 5.58,
-sequential 5.97, combinational 4.10, leakage 0.08), against 90.7 and 26.43 mW in Release
-1.1. Four engines draw 320 mW, 43 mW less than before.
+above. The static drop inside the block, fed at those points with the workload's power, and
+the power at the workload at TT, with the SRAMs at their stated figures (scaled by 1.20/1.06 for
+the faster grade), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 833 ps (1.20 GHz)
+     - 943 ps (1.06 GHz)
+   * - IR drop, VDD / VSS, of the 3% per rail that block and chip share
+     - 2.44% (17.1 mV) / 2.33% (16.3 mV)
+     - 2.15% (15.1 mV) / 2.06% (14.4 mV)
+   * - power, total / SRAMs / standard cells
+     - 91.2 / 72.8 / 18.35 mW
+     - 80.5 / 64.2 / 16.23 mW
+   * - standard cells: clock network / sequential / combinational / leakage
+     - 6.86 / 6.74 / 4.76 / 0.10 mW
+     - 6.06 / 5.96 / 4.21 / 0.10 mW
+
+The chip's grid down to the feed points may therefore drop 0.56% on VDD and 0.67% on VSS at
+1.20 GHz. Four engines draw 365 mW at 1.20 GHz and 322 mW at 1.06 GHz.
 
 Clock gates
 -----------
@@ -197,7 +219,8 @@ with its type, place, cluster and state (free or used, with the nets of a used o
 written from the final layout.
 
 Release 1.1 used two spares for the STALL_COUNT change below. Release 1.2 is an all-layer
-revision with that change in the RTL, so all 528 spares are free again.
+revision with that change in the RTL, so all 528 spares are free again, and they stay free in
+the Release 1.3 layout, which is placed afresh with them.
 
 Metal-only changes
 ------------------
@@ -226,7 +249,7 @@ A change must keep the ports, pins and their order, the outline, the clock tree 
 layers: no cell is added, removed, moved or resized, and the fill stays. The router also moves
 a few wires of nets that were not touched, clock nets among them; the ECO's report lists each
 with the wire it lost and gained, and the timing of both modes covers them. The next change
-starts from the Release 1.2 layout, where every spare is free. A change that needs a
+starts from the Release 1.3 layout, where every spare is free. A change that needs a
 new register takes a spare flop, which scan does not reach; a change that needs a clock gate,
 a new port or more cells than one or two clusters hold is not a metal-only change.
 
@@ -279,7 +302,7 @@ view's size, SHA-256 and the commit it came from.
 From Release 1.2 the timing views read no port better than the block's own sign-off timing,
 and no port more than 15 ps worse, at SS setup and FF hold in both the functional and the shift
 mode, with the budgets counted from the mean clock arrival without the board-side driver
-(``clk`` 247.1 ps at SS and 172.3 ps at FF, ``pclk`` 64.7 and 44.5 ps, in Release 1.2). ``make handoff`` measures each port against the block and adds the difference
+(``clk`` 237.0 ps at SS and 161.8 ps at FF, ``pclk`` 68.6 and 47.7 ps, in Release 1.3). ``make handoff`` measures each port against the block and adds the difference
 to the port's arcs where the tool's model read it better, and ``make try-views`` reads the
 written views back in both modes and fails on any optimistic port (run record of the timing
 views). No extra margin at the inputs is needed. The clock-to-output arcs do not carry the
@@ -296,7 +319,7 @@ Known limits
   blocks break are not judged. ASAP7 has no LVS deck: the GDS's metal is traced to the cells'
   pins and no device is extracted.
 * The timing views leave out the board-side driver that the constraints assume (a BUFx2 on
-  each input). Without it the block's own hold at FF falls by up to 11.3 ps at the inputs
-  (``exp_ready``, to 7.3 ps; ``make try-views`` on Release 1.2), so the chip should drive the
+  each input). Without it the block's own hold at FF falls by up to 12.4 ps at the inputs
+  (``apb_*``, to 4.3 ps; ``exp_ready`` to 16.4 ps; ``make try-views`` on Release 1.3), so the chip should drive the
   inputs from cells no faster than a BUFx2 or time them with its own drivers.
 * Scan outputs are unknown in functional mode until the chains' last flops are written.

@@ -143,3 +143,43 @@ are in the files named in the first column.
      - 0
      - 0
      - 6,339 (cells), 61,213 (core), 63,721 (die)
+   * - r15_grade_feasibility, Release 1.2.1's database timed at 833 ps
+     - sign-off timing only (``--only timing``), setup fails
+     - -51.1
+     - -1,986
+     - +11.0 (FF)
+     - 0
+     - not run
+     - 6,339 (cells), 61,213 (core), 63,721 (die)
+   * - r15_grade_feasibility, Release 1.2.1's netlist placed at 833 ps
+     - sign-off timing and layout, all passing
+     - +40.7
+     - 0
+     - +10.6 (FF)
+     - 0
+     - not run
+     - 6,368 (cells), 61,213 (core), 63,721 (die)
+   * - r16_grade_rtl, each change alone
+     - detailed placement, ideal clocks
+     - +44.3 (export), +57.7 (counters)
+     - 0
+     - --
+     - not routed
+     - not routed
+     - 6,170.5 (export), 6,226.2 with both
+   * - r17_grade_closure, first route of the new RTL
+     - routed and hold-repaired
+     - +0.8 (flow, after hold repair)
+     - 0
+     - +11.1 (FF, flow)
+     - 0
+     - 0
+     - 6,578.6 (cells)
+   * - r17_grade_closure (ee571a6), at 833 ps
+     - sign-off, all passing but record
+     - +62.3
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 6,655 (cells), 61,213 (core), 63,721 (die)
