@@ -4,20 +4,42 @@ ffe,bench_desc_per_clk,0.8882
 ffe,bench_end_latency_clk,7
 ffe,bench_workload_end_ns,55674.4
 ffe,bench_workload_start_ns,24774.2
-ffe,cell_area_um2,6339.4
+ffe,cell_area_um2,6655.14
 ffe,core_area_um2,61212.6
 ffe,die_area_um2,63721.5
 ffe,excepted_endpoints,320
 ffe,exceptions,10
-ffe,hold_slack_ns,0.011021
+ffe,hold_slack_ns,0.010575
 ffe,max_delays_ns,0.943
 ffe,period_ns,0.943
-ffe,power_mw,79.889
-ffe,setup_slack_ns,0.058913
-ffe,stdcell_clock_power_mw,5.58365
-ffe,stdcell_combinational_power_mw,4.09669
-ffe,stdcell_power_mw,15.6501
-ffe,stdcell_sequential_power_mw,5.96972
-ffe,synth_cells,33477
+ffe,power_mw,80.4621
+ffe,setup_slack_ns,0.172347
+ffe,stdcell_clock_power_mw,6.06139
+ffe,stdcell_combinational_power_mw,4.20551
+ffe,stdcell_power_mw,16.2246
+ffe,stdcell_sequential_power_mw,5.95773
+ffe,synth_cells,33484
 ffe,timed_endpoints,45642
-ffe,wire_length_um,823786
+ffe,wire_length_um,858414
+ffe_1g2,bench_cycles,59646
+ffe_1g2,bench_desc_per_clk,0.8882
+ffe_1g2,bench_end_latency_clk,7
+ffe_1g2,bench_workload_end_ns,49209.2
+ffe_1g2,bench_workload_start_ns,21913.5
+ffe_1g2,cell_area_um2,6655.14
+ffe_1g2,core_area_um2,61212.6
+ffe_1g2,die_area_um2,63721.5
+ffe_1g2,excepted_endpoints,320
+ffe_1g2,exceptions,10
+ffe_1g2,hold_slack_ns,0.010575
+ffe_1g2,max_delays_ns,0.833
+ffe_1g2,period_ns,0.833
+ffe_1g2,power_mw,91.1649
+ffe_1g2,setup_slack_ns,0.062347
+ffe_1g2,stdcell_clock_power_mw,6.85567
+ffe_1g2,stdcell_combinational_power_mw,4.75669
+ffe_1g2,stdcell_power_mw,18.3519
+ffe_1g2,stdcell_sequential_power_mw,6.73956
+ffe_1g2,synth_cells,33484
+ffe_1g2,timed_endpoints,45642
+ffe_1g2,wire_length_um,858414
