@@ -3,8 +3,9 @@ Closure at 833 ps
 
 The Release 1.3 RTL (run record of the grade's RTL) was closed with the 833 ps constraints, and
 the one layout is signed off by both configurations, ``signoff/ffe_1g2.toml`` at 833 ps and
-``signoff/ffe.toml`` at 943 ps. Figures are from the working build of ee571a6, whose inputs to
-the design are those of the release build; the release build's own figures are in the README.
+``signoff/ffe.toml`` at 943 ps. Figures are from the release build of a4597ac (``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder), whose final def, v and
+odb are identical to those of a working build of ee571a6 in another folder.
 
 Causes and fixes
 ----------------
@@ -98,8 +99,15 @@ Flow and sign-off
      - 31.6 / 16.6
      - 31.6 / 16.6
 
-Every check of both configurations passed but ``record``, which has no row for the new
-configuration and the old figures for the other until the release build records them.
+The release build's sign-off, and the release runs on it::
+
+  SIGNOFF PASS ffe_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ffe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ffe_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
+  SIGNOFF PASS ffe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release)
+
+The first full sign-off of the working build passed every check of both configurations but
+``record``, which had no row for the new configuration yet.
 
 Tree
 ----
