@@ -183,3 +183,11 @@ are in the files named in the first column.
      - 0
      - 0
      - 6,655 (cells), 61,213 (core), 63,721 (die)
+   * - r17_grade_closure (a4597ac, release 1.3), both configurations
+     - sign-off SIGNOFF PASS at 833 and 943 ps; --release PASS for both
+     - +62.3 (833 ps), +172.3 (943 ps)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 6,655 (cells), 61,213 (core), 63,721 (die)

@@ -3,24 +3,35 @@
 Agena-FFE is the per-flow packet-sequence feature engine of a traffic-monitoring ASIC. It takes
 packet descriptors from the flow table, keeps a 16-bit record per packet in the packet's flow
 slot (1,024 slots), and exports a header beat and 32 records per flow to the classifier when
-the flow ends. The block is one flat level, `ffe`, on ASAP7 with the metal stack cut to M7, at
-1.06 GHz (943 ps), with two bank pipelines and 24 SRAM macros. The chip carries four engines,
-one per 400GbE port.
+the flow ends. The block is one flat level, `ffe`, on ASAP7 with the metal stack cut to M7,
+with two bank pipelines and 24 SRAM macros. It comes in two speed grades from one RTL, one
+netlist and one layout: clk at 1.20 GHz (833 ps), which the layout is closed at, and at 1.06 GHz
+(943 ps). The chip carries four engines, one per 400GbE port.
 
-![Placed layout of Release 1.2 with its standard cells in grey: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the logic in the centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/placed.png)
+![Placed layout of Release 1.3 with its standard cells in grey: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the logic in the centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/placed.png)
 
-**Release 1.2.1** changes the testbench and the project's own checks, and nothing of the design:
-the RTL, constraints, flow and layout are those of Release 1.2. Its commit is 8d6dd51. A whole
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 8d6dd51 with an empty build folder
-rebuilt the design from synthesis to GDS, gave a final database (def, v and odb) identical to
-Release 1.2's and hand-off views with Release 1.2's checksums (all but the GDS, which carries
-its date), ran the project's own checks and ended in **SIGNOFF PASS** (`signoff/ffe.toml`, 28
-passed) in 34 minutes on this machine's 15 cores. No recorded figure moved, so
-`runs/signoff.csv` is unchanged. `signoff run --release` on that build ended in **SIGNOFF PASS**
-with 29 checks passed, `lock` and `record` among them, in 25 minutes. Commits after 8d6dd51
-change documents and run records only, and the clock-gate check's cases run four at a time (same
-cases and verdicts). An earlier build, of 71508f7, which had the new first step in the two sweep
-runs, passed both runs as well. The record is `runs/r14_bench_survivors.rst`.
+**Release 1.3** adds the 1.2 GHz grade (clk 833 ps) as an all-layer revision. Its commit is
+a4597ac. A whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a4597ac with
+an empty build folder rebuilt the design from synthesis to GDS, ran the project's own checks,
+wrote the hand-off views and ended in **SIGNOFF PASS** for both configurations,
+`signoff/ffe_1g2.toml` (833 ps) and `signoff/ffe.toml` (943 ps), with 28 checks passed in each,
+in 61 minutes on this machine's 15 cores. Its final database (def, v and odb) is identical to
+that of a second build of the same design in another folder, and so are the hand-off views but
+the GDS, which carries its date. `runs/signoff.csv` holds the recorded figures of both.
+`signoff run --release` on that build ended in **SIGNOFF PASS** for both, with 29 checks
+passed in each, `lock` and `record` among them (25 minutes at 833 ps, 19 at 943 ps). Commits
+after a4597ac change documents, pictures and run records only.
+The records are `runs/r15_grade_feasibility.rst`, `runs/r16_grade_rtl.rst` and
+`runs/r17_grade_closure.rst`.
+
+Which commit builds which release: Release 1.3 a4597ac (both grades), Release 1.2.1 8d6dd51,
+Release 1.2 c050b8d (design of ec39bfd), Release 1.1 6d2925d (design of 7d4763e) and Release 1.0
+286f764 (design of 322e977). A checkout of one of them rebuilds that release with `make
+signoff`; before Release 1.3 there is one configuration, `signoff/ffe.toml` at 943 ps.
+
+**Release 1.2.1** changed the testbench and the project's own checks, and nothing of the
+design; its build of 8d6dd51 gave Release 1.2's final database and ended in SIGNOFF PASS (28
+passed; `--release` 29). The record is `runs/r14_bench_survivors.rst`.
 
 **Release 1.2** is an all-layer revision for power: the banks' wide register groups get clock
 gates of their own, with the function of Release 1.1 and every locked target unchanged. It
@@ -41,6 +52,28 @@ commit rebuilds that release with `make signoff`.
 The specification is in `doc/` (the plan with floorplan, clocking, power recovery and spare
 cells, the interface, the design review and the integration notes), the run records in
 `runs/`.
+
+## What changed in Release 1.3
+
+* Speed grades. The grade's locked limits (`signoff/ffe_1g2.limits.toml`) and its own
+  configuration, `signoff/ffe_1g2.toml`, with a design description at 0.833 ns
+  (`design_1g2.json`, equal to `design.json` but for clk), so that its bench, gate simulations,
+  mutants and power run at 833 ps. Both configurations share `signoff/ffe_block.toml`. The
+  constraints take the clk period and the crossings' bound from `CLK_PERIOD_PS`, the mode
+  variable of each configuration, and the flow exports the grade's. The port budgets are the
+  specification's absolute ones at both periods.
+* RTL at the causes found by timing Release 1.2.1 at 833 ps (`runs/r15_grade_feasibility.rst`).
+  `exp_ready` is the last select of every output-stage flop, whose two next states come from
+  flops. The counters carry through a parallel-prefix network. Both keep every register, and
+  `make rtl-equal` proves the RTL and the synthesized netlist equal to Release 1.2.1's RTL.
+  The bank's read stage is unchanged: four structures gained no more than the spread between
+  netlists (`runs/r16_grade_rtl.rst`).
+* Closure at 833 ps (`runs/r17_grade_closure.rst`). The descriptor data inputs' port buffers
+  are delay cells, leaves of port registers far from the mean clock are tapped higher in the
+  tree, and hold repair keeps 22 ps of setup. Setup at SS rose to +62.3 ps at 833 ps (+58.9 ps
+  at 943 ps before), hold at FF is +10.6 ps, and SLVT rose from 4.1% to 6.1%.
+* The design review's rows S1 to S4, the plan's port budgets at both periods, and the
+  integration notes for both grades.
 
 ## What changed in Release 1.2.1
 
@@ -91,35 +124,57 @@ all-layer revision with the tests that it lacked (`tb/README.rst`, Mutant surviv
 
 ## Targets and results
 
-Figures from the sign-off of Release 1.2.1 (clean build of 8d6dd51) and the project's own
-checks in the same run, all equal to Release 1.2's, since the final database is the same. The rows from standard-cell power on are this release's own targets; the
-others are the specification's.
+Figures from the sign-off of Release 1.3 (release build of a4597ac) and the project's own checks in the same run.
+One layout serves both grades; the 943 ps checks of timing are looser than the 833 ps ones. The
+rows from "setup at SS, func, at least" on are the job's own targets; the others are the
+specification's.
+
+1.2 GHz grade, `signoff/ffe_1g2.toml`:
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 943 ps | no negative slack | +58.9 ps (func), +442.2 ps (shift) | met |
-| hold at SS and FF, both modes | no negative slack | +27.4 ps (SS), +11.0 ps (FF) | met |
-| clk insertion delay, every sink, SS and FF | at most 350 ps | 302.9 ps (SS), 213.9 ps (FF), project's check | met |
-| clk skew, registers, spare flops and SRAM clock pins | at most 80 ps | 68.4 ps (SS), 53.1 ps (FF), project's check; sign-off over registers 42.4 ps | met |
-| SLVT share of instances | at most 28% | 4.1% | met |
-| static IR drop per rail | at most 3% | 2.13% VDD (14.9 mV), 1.64% VSS; estimate on stated SRAM powers | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 833 ps | no negative slack | +62.3 ps (func), +264.3 ps (shift) | met |
+| hold at SS and FF, both modes | no negative slack | +31.1 ps (SS), +10.6 ps (FF) | met |
+| crossings between clk and pclk | bounded at 0.833 ns | 0.833 ns, sign-off sdc | met |
+| port budgets (425 ps descriptors, 470 ps export, 4 ns APB and shift) | absolute, as stated | in the constraints; sign-off sdc and slack pass | met |
+| clk insertion delay, every sink, SS and FF | at most 350 ps | 289.9 ps (SS), 199.8 ps (FF), project's check | met |
+| clk skew, registers, spare flops and SRAM clock pins | at most 80 ps | 57.5 ps (SS), 44.3 ps (FF), project's check; sign-off over registers 31.6 ps | met |
+| SLVT share of instances | at most 28% | 6.1% (4.1% in Release 1.2.1) | met |
+| static IR drop per rail, SRAM powers scaled by 1.20/1.06 | at most 3% | 2.44% VDD (17.1 mV), 2.33% VSS; estimate | met |
 | descriptor rate, 64-byte frames, uniform slots | at least 0.6 per clock | 0.888 | met |
 | end descriptor to first export beat | at most 8 clocks | 7 | met |
-| same-slot forward | 1 clock | a run on one slot is taken at one per clock | met |
-| geometry above M7 in the GDS | none | none | met |
-| port budgets (425 ps descriptors, 470 ps export, 4 ns APB) | as stated | in the constraints; sign-off sdc and slack pass | met |
 | die area, outline fixed at RTL freeze | at most 63,722 um2 | 63,721.5 um2 (292.086 x 218.160 um) | met |
-| fit at the floorplan, with the spares | stop at 53% | 50.83% | met |
-| placed cells | about 50,000 (estimate) | 39,274, of them 576 spares and ties and 391 hold delay cells | -- |
-| standard-cell power at the workload, TT | at most 22.5 mW | 15.65 mW (clock network 5.58, sequential 5.97, combinational 4.10) | met |
-| clk insertion at SS, every sink | at most 320 ps | 302.9 ps, project's check | met |
-| setup at SS, func | at least +40 ps | +58.9 ps | met |
-| hold at FF, both modes | at least +10 ps | +11.0 ps | met |
-| hold delay cells | at most 1.2 times the need for 10 ps | 391 against 389 (1.01), `make hold-report` | met |
-| flow against sign-off, FF hold and SS setup | within 1 ps | 0.0 ps and 0.1 ps | met |
-| timing views against the block's own timing, every port, SS setup and FF hold, both modes | none optimistic, none over 15 ps pessimistic | 0.05 to 9.36 ps pessimistic, `make try-views` | met |
+| geometry above M7 in the GDS | none | none | met |
+| placed cells | about 50,000 (estimate) | 41,217, of them 576 spares and ties and 1,036 hold delay cells | -- |
+| setup at SS, func, at least | +20 ps | +62.3 ps | met |
+| hold at FF, both modes, at least | +10 ps | +10.6 ps | met |
+| hold delay cells | at most 1.2 times the need for 10 ps | 1,036 against 1,019 (1.02), `make hold-report` | met |
+| clk insertion at SS, every sink | at most 320 ps | 289.9 ps, project's check | met |
+| clk skew, every sink | at most 80 ps | 57.5 ps, project's check | met |
+| flow against sign-off, FF hold and SS setup | within 1 ps | 0.5 ps and 0.5 ps | met |
+| fit at the floorplan, with the spares | at most 53% | 51.24% | met |
+| port registers from the mean clock arrival | within 37.2 ps (sign-off's bar 41.65 ps) | 16.6 ps at SS, 16.3 ps at FF | met |
+| standard-cell power at the workload, TT, 833 ps | at most 25.5 mW | 18.35 mW (clock network 6.86, sequential 6.74, combinational 4.76) | met |
+| timing views against the block's own timing, every port, SS setup and FF hold, both modes | none optimistic, none over 15 ps pessimistic | 0.05 to 11.11 ps pessimistic, `make try-views` | met |
 
-Power at the workload is 79.9 mW, 64.2 mW of it the SRAMs at their stated figures.
+1.06 GHz grade, `signoff/ffe.toml` (same layout; rows that do not depend on the period are as above):
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| setup at SS, 943 ps | no negative slack | +172.3 ps (func), +374.3 ps (shift) | met |
+| hold at SS and FF, both modes | no negative slack | +31.1 ps (SS), +10.6 ps (FF) | met |
+| crossings between clk and pclk | bounded at 0.943 ns | 0.943 ns | met |
+| static IR drop per rail, stated SRAM powers | at most 3% | 2.15% VDD (15.1 mV), 2.06% VSS; estimate | met |
+| descriptor rate / end-to-header latency | at least 0.6 / at most 8 clocks | 0.888 / 7 | met |
+| port registers from the mean clock arrival | sign-off's bar 47.15 ps | 16.6 ps | met |
+| setup at SS, func (Release 1.2's own target) | at least +40 ps | +172.3 ps | met |
+| hold at FF, both modes (Release 1.2's own target) | at least +10 ps | +10.6 ps | met |
+| standard-cell power at the workload, TT, 943 ps | at most 22.5 mW | 16.23 mW (clock network 6.06, sequential 5.96, combinational 4.21) | met |
+
+Power at the workload, with the SRAMs at their stated figures, is 91.2 mW at 833 ps (72.8 mW
+SRAMs) and 80.5 mW at 943 ps (64.2 mW SRAMs).
+
+![Routed layout of Release 1.3: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge, the logic in the centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/routed.png)
 
 ## What is closed and what is open
 
@@ -135,28 +190,38 @@ causes; setup margin; timing views that hold at the ports; the review table of t
 plan (G1 to G5); sign-off and the hand-off views of the new layout. For Release 1.2.1: tests
 that catch survivors 14 and 97; the `stalls` run's check after `rst_n`; the clock-gate check and
 the bank proofs for the three survivors that only change a gate, with their reasons in
-`tb/pending`; the review rows M1 to M5; sign-off of the unchanged design with the new bench.
+`tb/pending`; the review rows M1 to M5; sign-off of the unchanged design with the new bench. For Release 1.3: the 1.2 GHz grade's
+locked limits and configuration with its own design description; the constraints' period from
+the configuration; the feasibility record; the RTL changes at the causes (`exp_ready` last,
+the counters' prefix network), the RTL and its netlist proved equal to Release 1.2.1's RTL; closure at 833
+ps with every job target met; power and IR at both grades; views of the new layout passing
+`make try-views`; the review rows S1 to S4; sign-off of one layout with both configurations.
 
 Open, and the weaknesses known:
 
-* Three mutants survive sign-off's run: 22 and 108 (entry 3's tail term of its gate enable)
-  and 102 (bank 0's store-valid term of its gate enable). They change only when a clock gate
-  opens, which no port shows, and the bench may not look inside the design. The bank proofs
-  show that no bank output can differ, and the clock-gate check fails on all three. Sign-off's
-  proof reports a difference (at a pin of a cut cell, clocks 362 and 259; 108 undecided) and
-  its further analysis ends without a verdict, so they stand in `tb/pending` with reasons that
-  start with 'tool:'.
-* The runs `latency` and `gap` catch survivor 97 only from the power-up state that their seed
-  draws in sign-off's mutant bench (16 of seeds 1 to 300 do). A change of the design's registers
-  can move it, and the seeds must then be checked again.
-* The new first step moves the rest of `latency` and `gap` in time. Both check two vectors
-  more, and `latency` ends 11 clocks sooner (3,718 against 3,729), since its nine
-  configuration changes and its counter reads, which wait on `pclk`, fall at other phases.
+* The bank's read stage (state macro to `compute_lead`) is unchanged: four structures gained no
+  more than the spread between netlists, and placement repair closes it with SLVT cells. The
+  read stage has the least margin of the bank's paths at 833 ps.
+* Five mutants survive sign-off's run at both grades: 6 (a node of the counters' prefix
+  network; needs 2^23 events, which no run reaches; the counters are proved equal to the plain
+  sum), 98 (Release 1.2.1's 97; the seeds of `latency` and `gap` draw other power-up states from
+  the new RTL's model, 19 of seeds 1 to 300 catch it, and another seed would change the bench's
+  runs), and 22, 110 and 103 (1.2.1's 22, 108 and 102, which change only when a gate opens,
+  which no port shows; the bank proofs show that no bank output can differ, the clock-gate
+  check fails on them, and sign-off's further analysis of the cut cells' pins ends without a
+  verdict, so their reasons start with 'tool:'). All stand in `tb/pending`; both bars are met
+  (28 of 30, 17 of 20).
+* The hold repair needs 1,036 delay cells (391 in Release 1.2.1), most at the SRAM inputs and
+  on scan links, after the tree moved with the export's new cells; the need is 1,019.
+* The SLVT share rose from 4.1% to 6.1%, mostly in the compute stage and the forward loop,
+  the export output stage and the bank read stage (`runs/r17_grade_closure.rst`).
+* The tree's port-register taps are judged on placement estimates at the tree step; the final
+  figure comes from sign-off (16.6 ps).
 * The clock-gate check runs in the four-state simulator only, and the rules of the bank,
   assembler and read gates are written from the signals that form the RTL's enables. The bank
   proofs replace the assembler by its take rule and leave the SRAM read data free.
 * The tree builder's top level depends on the placement: on one placement, small changes moved
-  the insertion by about 20 ps either way. Release 1.2 meets 320 ps with 17.1 ps to spare; a
+  the insertion by about 20 ps either way. Release 1.3 meets 320 ps with 30.1 ps to spare; a
   change of netlist or placement should be judged at the final clock check.
 * The SLVT gate copies cost about 0.5 mW against RVT ones, for 18 ps of insertion.
 * Three of the project's own stops changed. The floorplan check held the fit to 52% within 1
@@ -187,21 +252,25 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the project's own checks (`pytest` on the reference model and on the check scripts'
-cases, the clock-gate check on the RTL and on its patched cases, `make gate-check` and `make
-gate-check-cases`, and the bench's failing copies, `make bench-fail-cases`), `signoff run
-signoff/ffe.toml --only lock,design,bench,coverage,mutants`, synthesis and the layout through
-the spare cells, the equivalence of the synthesized and the placed netlists with the RTL, the
-early sign-off on the placed design, and the floorplan and scan check. On a clean clone of
-65d1cd6 with an empty home folder it took 5 minutes 30 seconds (4 minutes 36 seconds in
-Release 1.2).
+It runs two groups side by side. One holds the project's own checks (`pytest` on the reference
+model and on the check scripts' cases, the clock-gate check on the RTL and on its patched
+cases, `make gate-check` and `make gate-check-cases`, and the bench's failing copies, `make
+bench-fail-cases`) and `signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutants`.
+The other holds synthesis and the layout through the spare cells at the 1.2 GHz grade, the
+equivalence of the synthesized and the placed netlists with the RTL, the early sign-off on the
+placed design with `signoff/ffe_1g2.toml`, and the floorplan and scan check. On a clean clone of
+b948439 with an empty home folder it took 4 minutes 7 seconds (5 minutes 30 seconds in Release
+1.2.1, with the groups one after the other).
 
-`make signoff` rebuilds everything from synthesis to GDS, runs the project's own checks
-(floorplan and scan, clock tree with the 320 ps target, SLVT share, top layer, scan shift,
-control outputs, the hold report with its 1.2 bound, the clock-gate check and its cases, the
-bench's failing copies and the bank proofs), writes the hand-off views (`make handoff`), reads
-them back (`make try-views`) and runs sign-off. On this machine's 15 cores
-that took 31 minutes. `make hold-report` breaks the hold delay cells down by class,
+`make signoff` rebuilds everything from synthesis to GDS at the 1.2 GHz grade's constraints,
+runs the project's own checks (floorplan and scan, clock tree with the 320 ps target, SLVT
+share, top layer, scan shift, control outputs, the hold report with its 1.2 bound, the
+clock-gate check and its cases, the bench's failing copies, the bank proofs and `make
+rtl-equal`), writes the hand-off views (`make handoff`), reads them back (`make try-views`) and
+runs sign-off with both configurations, `signoff/ffe_1g2.toml` and then `signoff/ffe.toml`. On
+this machine's 15 cores that took 61 minutes for Release 1.3. `make rtl-equal` proves the RTL and the
+synthesized netlist equal to Release 1.2.1's RTL, register by register, and needs the
+repository's history. `make hold-report` breaks the hold delay cells down by class,
 `make try-views` reads the hand-off views back as a user would, `make bank-proofs` proves
 whether a change of the bank (a patch listed in `formal/bank_changes.txt`) can show at any bank
 output, and `make model` runs the Murphi models (outside CI). A metal-only change goes through `make eco-layout`, `make
@@ -214,5 +283,6 @@ The project needs the `signoff` command, which is the project's sign-off: only S
 signed off. Synthesis, layout, simulation and equivalence run on the tools listed, with their
 versions and the step each runs, in `tools/README.rst`. OpenROAD extracts the routed layout
 and draws the layout pictures, KLayout merges the GDS, and Yosys with ABC runs the bank
-proofs, where the equivalence checker gave no verdict (`tools/README.rst`). The kit is the ASAP7 platform of the installed OpenROAD flow scripts
+proofs, where the equivalence checker gave no verdict, and the proofs of RTL against RTL
+(`tools/README.rst`). The kit is the ASAP7 platform of the installed OpenROAD flow scripts
 (`$FLOW_HOME/platforms/asap7`), read in place; `apt-get install rumur` gives the model checker.
