@@ -14,16 +14,35 @@ SIGNOFF ?= signoff
 FLOW_DESIGN := design_1g2.json
 export CLK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(json.load(open("$(FLOW_DESIGN)"))["clocks"][0]["period_ns"] * 1000))')
 
+# Layout outline: base is Release 1.3's; a derivative NAME has its settings in
+# flow/outline_NAME.tcl and a build folder of its own, $(BUILD)/NAME. Synthesis,
+# the technology stack and the macro views are shared, so both layouts take the
+# same synthesized netlist.
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
+LAYOUT_BUILD := $(BUILD)
+OUTLINE_FILES :=
+SIGNOFF_CONFIGS := signoff/ffe_1g2.toml signoff/ffe.toml
+else
+LAYOUT_BUILD := $(BUILD)/$(OUTLINE)
+OUTLINE_FILES := flow/outline_$(OUTLINE).tcl
+SIGNOFF_CONFIGS := signoff/ffe_$(OUTLINE)_1g2.toml signoff/ffe_$(OUTLINE).toml
+endif
+export OUTLINE
+DFT_DIR := $(LAYOUT_BUILD)/dft
+PLACED_NETLIST := $(LAYOUT_BUILD)/pnr/place_global.v
+
 include tools/tools.mk
 
-PNR_DIR := $(BUILD)/pnr
-FINAL_DIR := $(BUILD)/final
+PNR_DIR := $(LAYOUT_BUILD)/pnr
+FINAL_DIR := $(LAYOUT_BUILD)/final
 SHIFT_SDC := constraints/ffe_shift.sdc
 # Detailed routing runs on 8 threads, every other layout step on 4
 ROUTE_THREADS := 8
 LAYOUT_THREADS := 4
 SUM_DIR := $(BUILD)/sums
-FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_chains.tcl $(FLOW_DESIGN)
+LAYOUT_SUM_DIR := $(LAYOUT_BUILD)/sums
+FLOW_COMMON := flow/settings.tcl $(OUTLINE_FILES) flow/common.tcl flow/scan_chains.tcl $(FLOW_DESIGN)
 LAYOUT_VIEWS := $(STACK_LEF) $(STACK_DIR)/make_tracks_m7.tcl $(STACK_DIR)/setRC_m7.tcl $(MACRO_VIEWS)
 PNR_ENV := BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(SYNTH_DIR)/ffe.v) \
   TECH_LEF=$(abspath $(STACK_LEF)) STACK_DIR=$(abspath $(STACK_DIR)) \
@@ -38,10 +57,18 @@ EXTRACT_CMD ?= openroad -no_init -no_splash -exit
 
 all: place
 
-# Checksums of a stage's inputs: $(call inputs,NAME,FILES)
+# Checksums of a stage's inputs: $(call inputs,NAME,FILES); a layout stage's are
+# kept with its layout, $(call layout_inputs,NAME,FILES)
 define inputs
 $(SUM_DIR)/$(1).sum: FORCE
 	@mkdir -p $(SUM_DIR)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+define layout_inputs
+$(LAYOUT_SUM_DIR)/$(1).sum: FORCE
+	@mkdir -p $(LAYOUT_SUM_DIR)
 	@sha256sum $(2) > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
@@ -57,17 +84,17 @@ $(MACRO_VIEWS) &: $(SUM_DIR)/views.sum
 	$(PYTHON) scripts/derive_macro_views.py --out $(VIEWS_DIR)
 
 # Layout stages, each reading the checkpoint of the one before
-$(eval $(call inputs,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/ffe.v $(LAYOUT_VIEWS)))
-$(SUM_DIR)/floorplan.sum: $(SYNTH_DIR)/ffe.v $(STACK_LEF) $(MACRO_VIEWS)
-$(PNR_DIR)/floorplan.odb: $(SUM_DIR)/floorplan.sum
+$(eval $(call layout_inputs,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/ffe.v $(LAYOUT_VIEWS)))
+$(LAYOUT_SUM_DIR)/floorplan.sum: $(SYNTH_DIR)/ffe.v $(STACK_LEF) $(MACRO_VIEWS)
+$(PNR_DIR)/floorplan.odb: $(LAYOUT_SUM_DIR)/floorplan.sum
 	@mkdir -p $(PNR_DIR)
 	$(PNR_ENV) THREADS=$(THREADS) $(PNR_CMD) flow/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 || { tail -30 $(PNR_DIR)/floorplan.log; exit 1; }
 
 # A third argument pins the stage's thread count
 define stage_rule
-$(eval $(call inputs,$(1),$(FLOW_COMMON) flow/$(1).tcl $(PNR_DIR)/$(2).odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
-$(SUM_DIR)/$(1).sum: $(PNR_DIR)/$(2).odb
-$(PNR_DIR)/$(1).odb: $(SUM_DIR)/$(1).sum
+$(eval $(call layout_inputs,$(1),$(FLOW_COMMON) flow/$(1).tcl $(PNR_DIR)/$(2).odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(LAYOUT_SUM_DIR)/$(1).sum: $(PNR_DIR)/$(2).odb
+$(PNR_DIR)/$(1).odb: $(LAYOUT_SUM_DIR)/$(1).sum
 	$(PNR_ENV) THREADS=$(or $(3),$(THREADS)) $(PNR_CMD) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 $(eval $(call stage_rule,pdn,floorplan))
@@ -81,9 +108,9 @@ $(eval $(call stage_rule,route_global,cts,$(LAYOUT_THREADS)))
 $(eval $(call stage_rule,route_detail,route_global,$(ROUTE_THREADS)))
 
 # Hold repair on the routed layout, on sign-off's extraction of it (flow/extract.tcl)
-$(eval $(call inputs,route_eco,$(FLOW_COMMON) flow/route_eco.tcl flow/extract.tcl $(PNR_DIR)/route_detail.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
-$(SUM_DIR)/route_eco.sum: $(PNR_DIR)/route_detail.odb
-$(PNR_DIR)/route_eco.odb: $(SUM_DIR)/route_eco.sum
+$(eval $(call layout_inputs,route_eco,$(FLOW_COMMON) flow/route_eco.tcl flow/extract.tcl $(PNR_DIR)/route_detail.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(LAYOUT_SUM_DIR)/route_eco.sum: $(PNR_DIR)/route_detail.odb
+$(PNR_DIR)/route_eco.odb: $(LAYOUT_SUM_DIR)/route_eco.sum
 	$(PNR_ENV) THREADS=1 EXTRACT_DEF=$(abspath $(PNR_DIR))/route_detail.def EXTRACT_SPEF=$(abspath $(PNR_DIR))/route_detail.spef \
 	  $(EXTRACT_CMD) flow/extract.tcl > $(PNR_DIR)/route_detail_extract.log 2>&1 || { tail -30 $(PNR_DIR)/route_detail_extract.log; exit 1; }
 	$(PNR_ENV) THREADS=$(ROUTE_THREADS) HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)" $(PNR_CMD) flow/route_eco.tcl > $(PNR_DIR)/route_eco.log 2>&1 \
@@ -94,9 +121,9 @@ $(PNR_DIR)/route_eco.odb: $(SUM_DIR)/route_eco.sum
 # a session of its own, as sign-off does.
 FINAL_CORNERS := SS TT FF
 FINISH_SCRIPTS := flow/finish.tcl flow/extract.tcl flow/finish_timing.tcl
-$(eval $(call inputs,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(PNR_DIR)/route_eco.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
-$(SUM_DIR)/finish.sum: $(PNR_DIR)/route_eco.odb
-$(FINAL_DIR)/ffe.odb: $(SUM_DIR)/finish.sum
+$(eval $(call layout_inputs,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(PNR_DIR)/route_eco.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(LAYOUT_SUM_DIR)/finish.sum: $(PNR_DIR)/route_eco.odb
+$(FINAL_DIR)/ffe.odb: $(LAYOUT_SUM_DIR)/finish.sum
 	@mkdir -p $(FINAL_DIR)
 	$(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/finish.log; exit 1; }
@@ -158,7 +185,7 @@ check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 # worst endpoints of each mode. The cells are judged against the 10 ps that the chip
 # is promised at FF (the flow's margin less its measured gap to sign-off), and the
 # target fails when there are over 1.2 times as many as that needs.
-HOLD_DIR := $(BUILD)/hold
+HOLD_DIR := $(LAYOUT_BUILD)/hold
 HOLD_MARGIN := 10
 HOLD_CELL_RATIO := 1.2
 hold-report: $(FINAL_DIR)/ffe.odb
@@ -175,7 +202,7 @@ hold-report: $(FINAL_DIR)/ffe.odb
 
 # Hand-off views on the reduced stack: GDS, netlist, LEF abstract, Liberty per corner,
 # parasitics, the constraints of each mode, and the stack set-up script
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(LAYOUT_BUILD)/handoff
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_cts.json
 HANDOFF_VIEWS := ffe.gds ffe.v ffe.lef ffe.spef ffe_ss.lib ffe_tt.lib ffe_ff.lib ffe_func.sdc ffe_shift.sdc \
   tech_m7.lef make_stack.py ffe_scan.txt ffe_spares.txt
@@ -230,7 +257,7 @@ handoff: $(FINAL_DIR)/ffe.gds
 # The hand-off views as a user reads them: in a wrapper between flops, and with the
 # block's budgets, against the block's own boundary slacks on its layout, in both modes.
 # It fails where a view reads a port better than the block, or over 15 ps worse.
-TRIAL_DIR := $(BUILD)/try_views
+TRIAL_DIR := $(LAYOUT_BUILD)/try_views
 TRIAL_ENV = $(HANDOFF_ENV) BUILD_DIR=$(abspath $(TRIAL_DIR)) TRIAL_DIR=$(abspath $(TRIAL_DIR)) \
   WRAPPER=$(abspath $(TRIAL_DIR))/ffe_wrapper.v
 try-views:
@@ -261,8 +288,9 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory try-views || status=1; \
 	$(MAKE) --no-print-directory gate-check gate-check-cases bench-fail-cases bank-proofs rtl-equal || status=1; \
-	$(SIGNOFF) run signoff/ffe_1g2.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/ffe.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config -j 6 $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -270,7 +298,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 # is a set of patches in eco/, applied to a copy of the design (RTL, bench and bench data)
 # under $(BUILD)/eco; the project's own RTL and bench stay as released. No such change is
 # open, so eco/ holds no patch and these targets stop at the copy.
-ECO_DIR := $(BUILD)/eco
+ECO_DIR := $(LAYOUT_BUILD)/eco
 ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_CONFIG ?= signoff/ffe_eco.toml
 ECO_COPY_INPUTS := scripts/eco_copy.py design.json $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) \
@@ -517,13 +545,13 @@ check-tests:
 
 # With a final layout present, its clock gates' test enables are checked as well
 check-floorplan: $(PNR_DIR)/spares.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(OUTLINE_FILES)) --floorplan $(PNR_DIR)/floorplan.def \
 	  --placed $(PNR_DIR)/spares.def --chains $(PNR_DIR)/scan_chains.json \
 	  $(if $(wildcard $(FINAL_DIR)/ffe.def),--final $(FINAL_DIR)/ffe.def)
 
 # Sign-off of constraints and taps on the placed design, and of the bench
 early: $(PNR_DIR)/place_global.odb
-	$(SIGNOFF) run signoff/ffe_1g2.toml --early $(PNR_DIR)/place_global.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(firstword $(SIGNOFF_CONFIGS)) --early $(PNR_DIR)/place_global.def --out $(LAYOUT_BUILD)/signoff/early
 
 bench:
 	$(SIGNOFF) run signoff/ffe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci

@@ -121,9 +121,12 @@ if {$state_width != $vector_width || 2 * $state_height != $vector_height} {
 set group_width [expr {4 * $vector_width + 2 * $pin_channel}]
 set band_width [expr {2 * $group_width + $state_width}]
 set stack_x [expr {$x1 - $buffer_width}]
+set stack_y [expr {$y0 + $stack_offset}]
+set stack_top [expr {$stack_y + 3 * $buffer_pitch + $buffer_height}]
 
-# North band, bank 0, around the descriptor gap at the core's middle
-set north_x [expr {($x0 + $x1) / 2 - $desc_gap / 2 - $group_width}]
+# North band, bank 0, around the descriptor gap at the core's middle, or
+# desc_gap_shift east of it
+set north_x [expr {($x0 + $x1) / 2 - $desc_gap / 2 - $group_width + $desc_gap_shift}]
 set north_x [expr {$x0 + round(($north_x - $x0) / $site_width) * $site_width}]
 set desc_span [list [expr {$north_x + $group_width}] [expr {$north_x + $group_width + $desc_gap}]]
 set north_end [expr {$north_x + $band_width + $desc_gap}]
@@ -133,11 +136,24 @@ set south_x [expr {$x0 + $clock_gap}]
 set apb_span [list [expr {$south_x + $group_width}] [expr {$south_x + $group_width + $apb_gap}]]
 set south_end [expr {$south_x + $band_width + $apb_gap}]
 
-# Each band must leave room for logic at its ends
+# Each band must leave room for logic at its ends, counted with the halos; at
+# the east end, up to the buffer stack where it stands beside the band
+proc beside_stack {band_lo band_hi} {
+  global stack_y stack_top macro_halo
+  return [expr {$stack_y < $band_hi + $macro_halo && $stack_top > $band_lo - $macro_halo}]
+}
+set north_east_room [expr {$x1 - $north_end}]
+if {[beside_stack [expr {$y1 - $vector_height}] $y1]} {
+  set north_east_room [expr {$stack_x - $north_end - 2 * $macro_halo}]
+}
+set south_east_room [expr {$x1 - $south_end - $macro_halo}]
+if {[beside_stack $y0 [expr {$y0 + $vector_height}]]} {
+  set south_east_room [expr {$stack_x - $south_end - 2 * $macro_halo}]
+}
 set rooms [dict create \
   "north band, west end" [expr {$north_x - $x0}] \
-  "north band, east end" [expr {$x1 - $north_end}] \
-  "south band, before the buffer stack" [expr {$stack_x - $south_end - 2 * $macro_halo}]]
+  "north band, east end" $north_east_room \
+  "south band, east end" $south_east_room]
 dict for {place room} $rooms {
   if {$room < $band_room_min} {
     error "$place keeps [format %.2f $room] um, under $band_room_min (core $core_width x $core_height)"
@@ -173,13 +189,12 @@ foreach bank {0 1} x [list $north_x $south_x] gap [list $desc_gap $apb_gap] {
   put_group [dict get $vector_macros "$bank upper"] [expr {$x + $state_width}] $y
 }
 
-# Export buffer stack at the southeast corner, pins facing west
+# Export buffer stack on the east edge, pins facing west
 set index 0
 foreach inst $buffer_macros {
-  put_macro $inst $stack_x [expr {$y0 + $index * $buffer_pitch}] R0
+  put_macro $inst $stack_x [expr {$stack_y + $index * $buffer_pitch}] R0
   incr index
 }
-set stack_top [expr {$y0 + 3 * $buffer_pitch + $buffer_height}]
 check_macros
 
 # Keep-outs
@@ -224,12 +239,18 @@ proc edge_span {lo hi} {
   global pin_margin macro_halo
   return [format "%.3f-%.3f" [expr {$lo + $macro_halo + $pin_margin}] [expr {$hi - $macro_halo - $pin_margin}]]
 }
+# The exp_* pins take the east edge above the stack, or below it when raised
+if {$stack_offset == 0} {
+  set export_span [list $stack_top $y1]
+} else {
+  set export_span [list $y0 $stack_y]
+}
 # Each gap must hold its pins two tracks apart
 set pin_regions [list \
   top $desc_span {desc_*} \
   bottom [list $x0 $south_x] {clk rst_n} \
   bottom $apb_span {pclk apb_* scan_*} \
-  right [list $stack_top $y1] {exp_*}]
+  right $export_span {exp_*}]
 set tech [[ord::get_db] getTech]
 foreach {edge span patterns} $pin_regions {
   set layer [expr {$edge in {top bottom} ? $pin_layer_vertical : $pin_layer_horizontal}]
@@ -293,7 +314,7 @@ write_report floorplan [list \
   [format "desc_gap_um %.3f %.3f" {*}$desc_span] \
   [format "south_band_um %.3f %.3f" $south_x $south_end] \
   [format "apb_gap_um %.3f %.3f" {*}$apb_span] \
-  [format "buffer_stack_um %.3f %.3f %.3f %.3f" $stack_x $y0 $x1 $stack_top] \
+  [format "buffer_stack_um %.3f %.3f %.3f %.3f" $stack_x $stack_y $x1 $stack_top] \
   [format "room_um north_west %.3f north_east %.3f south_east %.3f" {*}[dict values $rooms]] \
   "rows_tapped_by_hand $added"]
 

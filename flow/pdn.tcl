@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch /
 
 # M7 straps on the feed grid; an offset places the strap's centre line from
 # the core's west edge.
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets VDD -offset $feed_pitch
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets VDD -offset $feed_offset_vdd
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch -nets VSS -offset $feed_offset_vss
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -51,13 +51,15 @@ foreach inst [$block getInsts] {
   }
 }
 set feed_straps {}
-for {set x [expr {$x0 + $feed_pitch}]} {$x < $x1} {set x [expr {$x + $feed_pitch}]} {
+for {set x [expr {$x0 + $feed_offset_vdd}]} {$x < $x1} {set x [expr {$x + $feed_pitch}]} {
   lappend feed_straps [list $x VDD]
 }
 for {set x [expr {$x0 + $feed_offset_vss}]} {$x < $x1} {set x [expr {$x + $feed_pitch}]} {
   lappend feed_straps [list $x VSS]
 }
-set anchor [expr {$x0 + $feed_pitch * round((($stack_lo + $stack_hi) / 2 - $x0) / $feed_pitch)}]
+# The anchor is the VDD feed column nearest the stack's centre
+set vdd_phase [expr {fmod($feed_offset_vdd, $feed_pitch)}]
+set anchor [expr {$x0 + $vdd_phase + $feed_pitch * round((($stack_lo + $stack_hi) / 2 - $x0 - $vdd_phase) / $feed_pitch)}]
 set clearance [expr {$m7_stack_width + 2 * [to_um [[[[ord::get_db] getTech] findLayer M7] getSpacing]]}]
 set first [expr {int(ceil(($stack_lo + $m7_stack_width / 2 - $anchor) / $m7_stack_step))}]
 set last [expr {int(floor(($stack_hi - $m7_stack_width / 2 - $anchor) / $m7_stack_step))}]
@@ -141,7 +143,7 @@ proc strap_boxes {block net_name layer_name} {
   return $boxes
 }
 set feeds [dict create VDD {} VSS {}]
-foreach net_name {VDD VSS} start [list $feed_pitch $feed_offset_vss] {
+foreach net_name {VDD VSS} start [list $feed_offset_vdd $feed_offset_vss] {
   set straps [strap_boxes $block $net_name M7]
   for {set x [expr {$x0 + $start}]} {$x < $x1} {set x [expr {$x + $feed_pitch}]} {
     for {set y $y0} {$y <= $y1} {set y [expr {$y + $feed_pitch}]} {

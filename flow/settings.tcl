@@ -66,6 +66,8 @@ set pin_channel 12.0
 # midway between the banks. On the 286.254 um core that leaves 42 um of the band
 # at its west end and 25 um at its east end, in front of the exp_* pins.
 set desc_gap 20.0
+# Shift of the descriptor gap east of the core's middle
+set desc_gap_shift 0.0
 # South band, from the west: clock gap, lower group, APB gap, state column and
 # upper group, 14 + 90.88 + 32 + 107.6 = 244.5 um. The 32.6 um left in front
 # of the buffer stack keeps its west-facing pins open to the export logic.
@@ -81,6 +83,9 @@ set band_room_min 12.0
 # full-height M4 obstruction is. The stack reaches 112.2 um up, into the
 # centre band.
 set buffer_pitch 28.08
+# The stack's lowest macro stands this far above the core's south edge; the
+# exp_* pins take the east edge above the stack, or below it when it is raised.
+set stack_offset 0.0
 # The two state macros of a column stand two M4 tracks apart. Abutting, the
 # lowest pin of the upper one (rd_out[0], 0.048 um above its edge) sat closer
 # to the lower one's obstruction than the 0.072 um of wide-metal spacing. The
@@ -111,9 +116,10 @@ set clock_layer_max M7
 # Power grid
 # Rails on M1 and M2 follow the rows, and M5 straps at the platform's pitch
 # cross the macros' M4 supply stripes. The chip feeds each rail at M7 points
-# on a 30 um grid, so the M7 straps sit on it: VDD at core x0 + k x 30 um, VSS
-# 15 um east of them.
+# on a 30 um grid, so the M7 straps sit on it: VDD at core x0 + feed_offset_vdd
+# + k x 30 um, VSS at core x0 + feed_offset_vss + k x 30 um, 15 um east of them.
 set feed_pitch 30.0
+set feed_offset_vdd 30.0
 set feed_offset_vss 15.0
 set rail_width 0.018
 set m5_width 0.12
@@ -177,6 +183,9 @@ set spare_cells {TIELOx1_ASAP7_75t_R
   BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
 set spare_pitch 40.0
 set spare_reach 40.0
+# Two grid points moved into the same channel within this distance of each
+# other keep one cluster (plan, Spare cells)
+set spare_drop_distance 10.0
 # Clear of a macro's halo and pin keep, and of the core's edge
 set spare_clearance 4.0
 set spare_edge_clearance 1.0
@@ -249,3 +258,16 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # Liberty's slew and load limits are checked at each of these
 set limit_corners {SS TT FF}
 set final_dir [file normalize [setting_from_env FINAL_DIR $repo_dir/build/final]]
+
+# Outline
+# The settings above are the base layout's (Release 1.3). A derivative on
+# another outline is selected by OUTLINE and overrides them from its own file,
+# flow/outline_NAME.tcl; its layout has a build folder of its own.
+set outline [setting_from_env OUTLINE base]
+if {$outline ne "base"} {
+  set outline_file [file join $flow_dir outline_$outline.tcl]
+  if {![file exists $outline_file]} {
+    error "no settings for outline $outline ($outline_file)"
+  }
+  source $outline_file
+}

@@ -99,14 +99,14 @@ set core_height_dbu [expr {[$core yMax] - [$core yMin]}]
 set columns [expr {int(ceil([to_um $core_width_dbu] / $spare_pitch))}]
 set rows [expr {int(ceil([to_um $core_height_dbu] / $spare_pitch))}]
 # Two points can move into the same channel; the second is then dropped
-# when it lands within a quarter pitch of the first.
+# when it lands within spare_drop_distance of the first.
 set clusters {}
 set dropped 0
 proc near_cluster {x y} {
-  global clusters spare_pitch
+  global clusters spare_drop_distance
   foreach cluster $clusters {
     lassign $cluster cx cy
-    if {[to_um [expr {abs($x - $cx) + abs($y - $cy)}]] < $spare_pitch / 4} {
+    if {[to_um [expr {abs($x - $cx) + abs($y - $cy)}]] < $spare_drop_distance} {
       return 1
     }
   }

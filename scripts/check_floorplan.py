@@ -518,7 +518,9 @@ def check_gates(checks, settings, layout, label):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, and an outline's file after them, whose values take precedence "
+                             "(default flow/settings.tcl)")
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the detailed placement stage")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitch stage")
@@ -529,7 +531,9 @@ def main():
     try:
         platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
         sizes = lef_sizes(platform)
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings or ["flow/settings.tcl"]:
+            settings.update(read_settings(path))
         row_height = setting(settings, "row_height", float)
         floorplan = read_def(arguments.floorplan, row_height)
         placed = read_def(arguments.placed, row_height)

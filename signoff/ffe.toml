@@ -1,5 +1,5 @@
 # Sign-off configuration of the feature engine, 1.06 GHz grade (clk 943 ps; one flat level)
-include = ["signoff/ffe.limits.toml", "signoff/ffe_power.toml", "signoff/ffe_block.toml"]
+include = ["signoff/ffe.limits.toml", "signoff/ffe_power.toml", "signoff/ffe_block.toml", "signoff/ffe_layout.toml"]
 design = "design.json"
 
 # The constraints read the clk period from CLK_PERIOD_PS

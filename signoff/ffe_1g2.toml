@@ -1,7 +1,7 @@
 # Sign-off configuration of the feature engine, 1.2 GHz grade (clk 833 ps; one flat level).
 # The same layout as the 1.06 GHz grade's, judged with the grade's locked limits; its
 # design description runs the bench, gate simulations, mutants and power at 833 ps.
-include = ["signoff/ffe_1g2.limits.toml", "signoff/ffe_power.toml", "signoff/ffe_block.toml"]
+include = ["signoff/ffe_1g2.limits.toml", "signoff/ffe_power.toml", "signoff/ffe_block.toml", "signoff/ffe_layout.toml"]
 design = "design_1g2.json"
 
 # The constraints read the clk period from CLK_PERIOD_PS

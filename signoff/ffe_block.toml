@@ -1,16 +1,8 @@
-# What both speed grades' sign-off configurations share: the block's files, views,
-# allowances, inserted scan ports, power workload and crossings. Each grade's
-# configuration adds its locked limits, its design description, the clk period of
-# its modes and its own goals.
-
-[vars]
-final = "build/final"
-synth = "build/synth/ffe.v"
-
-[files]
-synth = "$synth"
-def = "$final/ffe.def"
-gds = "$final/ffe.gds"
+# What every sign-off configuration shares, both layouts at both speed grades: the
+# platform's views, the macros, allowances, inserted scan ports, power workload and
+# crossings. Each configuration adds its locked limits, its layout's files
+# (signoff/ffe_layout.toml or signoff/ffe_compact_layout.toml) and feed points, its
+# design description, the clk period of its modes and its own goals.
 
 [platform]
 lef = ["build/stack/tech_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
