@@ -23,10 +23,12 @@ ifeq ($(OUTLINE),base)
 LAYOUT_BUILD := $(BUILD)
 OUTLINE_FILES :=
 SIGNOFF_CONFIGS := signoff/ffe_1g2.toml signoff/ffe.toml
+POWER_SOURCES := signoff/ffe_power.toml
 else
 LAYOUT_BUILD := $(BUILD)/$(OUTLINE)
 OUTLINE_FILES := flow/outline_$(OUTLINE).tcl
 SIGNOFF_CONFIGS := signoff/ffe_$(OUTLINE)_1g2.toml signoff/ffe_$(OUTLINE).toml
+POWER_SOURCES := signoff/ffe_$(OUTLINE)_power.toml
 endif
 export OUTLINE
 DFT_DIR := $(LAYOUT_BUILD)/dft
@@ -53,7 +55,7 @@ PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # sign-off, with every option it has.
 EXTRACT_CMD ?= openroad -no_init -no_splash -exit
 
-.PHONY: all ci ci-checks ci-layout test model bench early rtl-equal check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
+.PHONY: all ci ci-checks ci-layouts ci-layout ci-layout-compact test model bench early rtl-equal check-floorplan check-tests place route gds check-layout hold-report handoff try-views picture signoff clean FORCE
 
 all: place
 
@@ -62,16 +64,14 @@ all: place
 define inputs
 $(SUM_DIR)/$(1).sum: FORCE
 	@mkdir -p $(SUM_DIR)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ || mv $$@.new $$@
-	@rm -f $$@.new
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	  cmp -s $$$$new $$@ || mv $$$$new $$@; rm -f $$$$new
 endef
 define layout_inputs
 $(LAYOUT_SUM_DIR)/$(1).sum: FORCE
 	@mkdir -p $(LAYOUT_SUM_DIR)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ || mv $$@.new $$@
-	@rm -f $$@.new
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	  cmp -s $$$$new $$@ || mv $$$$new $$@; rm -f $$$$new
 endef
 
 # Reduced technology view and derived SRAM views
@@ -276,7 +276,8 @@ try-views:
 
 # A whole build from synthesis to GDS, the project's own checks, the hand-off views and
 # the sign-off run. Every check runs even after one has failed; the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. OUTLINE selects the layout and its two
+# configurations.
 signoff: $(FINAL_DIR)/ffe.gds
 	@status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
@@ -287,11 +288,30 @@ signoff: $(FINAL_DIR)/ffe.gds
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory try-views || status=1; \
-	$(MAKE) --no-print-directory gate-check gate-check-cases bench-fail-cases bank-proofs rtl-equal || status=1; \
+	$(if $(RTL_CHECKS),$(MAKE) --no-print-directory $(RTL_CHECKS) || status=1;) \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run $$config -j 6 $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	exit $$status
+
+# The checks of the RTL and bench run with the base layout's sign-off; SKIP_RTL_CHECKS=1 leaves
+# them to it (signoff-all)
+RTL_CHECKS := $(if $(SKIP_RTL_CHECKS),,gate-check gate-check-cases bench-fail-cases bank-proofs rtl-equal)
+
+# Both layouts, base and compact, each signed off at both grades: the layouts are built side
+# by side after synthesis, and the two sign-off runs go one after the other.
+.PHONY: signoff-all
+signoff-all:
+	$(MAKE) --no-print-directory $(SYNTH_DIR)/ffe.v
+	$(MAKE) --no-print-directory -j 2 layout-base layout-compact
+	@status=0; \
+	$(MAKE) --no-print-directory signoff OUTLINE=base || status=1; \
+	$(MAKE) --no-print-directory signoff OUTLINE=compact SKIP_RTL_CHECKS=1 || status=1; \
+	exit $$status
+
+.PHONY: layout-base layout-compact
+layout-base layout-compact: layout-%:
+	$(MAKE) --no-print-directory OUTLINE=$* gds
 
 # ---------------------------------------------------------------------------
 # A functional change made in metal only, on the spare cells of the final layout. The change
@@ -546,7 +566,7 @@ check-tests:
 # With a final layout present, its clock gates' test enables are checked as well
 check-floorplan: $(PNR_DIR)/spares.odb
 	$(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(OUTLINE_FILES)) --floorplan $(PNR_DIR)/floorplan.def \
-	  --placed $(PNR_DIR)/spares.def --chains $(PNR_DIR)/scan_chains.json \
+	  --placed $(PNR_DIR)/spares.def --chains $(PNR_DIR)/scan_chains.json --power-sources $(POWER_SOURCES) \
 	  $(if $(wildcard $(FINAL_DIR)/ffe.def),--final $(FINAL_DIR)/ffe.def)
 
 # Sign-off of constraints and taps on the placed design, and of the bench
@@ -556,16 +576,24 @@ early: $(PNR_DIR)/place_global.odb
 bench:
 	$(SIGNOFF) run signoff/ffe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-# What CI runs on every landing: the checks and the layout through the spare cells, side by
-# side, each in its own order and build folders
+# What CI runs on every landing: the checks, and both layouts through the spare cells, side by
+# side, each in its own order and build folders. Synthesis goes first, since both layouts
+# take its netlist.
 ci:
-	@$(MAKE) --no-print-directory -j 2 ci-checks ci-layout
+	@$(MAKE) --no-print-directory -j 2 ci-checks ci-layouts
 
 ci-checks:
 	$(MAKE) --no-print-directory -j 1 check-tests gate-check gate-check-cases bench-fail-cases bench
 
+ci-layouts:
+	$(MAKE) --no-print-directory $(SYNTH_DIR)/ffe.v
+	$(MAKE) --no-print-directory -j 2 ci-layout ci-layout-compact
+
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 $(PNR_DIR)/place_global.odb equivalence equivalence-placed early check-floorplan
+	$(MAKE) --no-print-directory -j 1 OUTLINE=base $(BUILD)/pnr/place_global.odb equivalence equivalence-placed early check-floorplan
+
+ci-layout-compact:
+	$(MAKE) --no-print-directory -j 1 OUTLINE=compact $(BUILD)/compact/pnr/place_global.odb check-floorplan
 
 # Murphi models of the bank pipeline and the flow-end hand-off (outside CI)
 model:

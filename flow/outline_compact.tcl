@@ -14,13 +14,15 @@ set core_height 198.720
 set core_utilization {}
 set core_utilization_max 0.61
 # Centre band: 198.72 - 2 x 84 = 30.72 um. South band, from the west: clock
-# gap, lower group, APB gap, state column and upper group, 14 + 90.88 + 20 +
-# 107.6 = 232.48 um. The buffer stack (8.36 um) then leaves 24.19 um, 22.19
+# gap, lower group, APB gap, state column and upper group, 14 + 90.88 + 24 +
+# 107.6 = 236.48 um. The buffer stack (8.36 um) then leaves 20.19 um, 18.19
 # um after both halos, in front of its west-facing pins; with the base's 32 um
-# APB gap it would leave 10.19 um, under the 12 um room stop. The 118 pins of
-# the gap take 11.3 um at two M5 tracks apiece, of the 16 um inside its halos
-# and pin margins.
-set apb_gap 20.0
+# APB gap it would leave 10.19 um, under the 12 um room stop. At 20 um the gap
+# column routed at 65% mean usage against 54% at 32 um, and the clock nets of
+# bank 1's gate copies there detoured to three times their span; 24 um is the
+# widest gap that keeps 18 um in front of the stack. The 118 pins of the gap
+# take 11.3 um at two M5 tracks apiece.
+set apb_gap 24.0
 
 # Power grid
 # Feed phase agreed with the chip floorplan: VDD at core x0 + 8.8 + k x 30 um

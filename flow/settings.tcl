@@ -186,6 +186,9 @@ set spare_reach 40.0
 # Two grid points moved into the same channel within this distance of each
 # other keep one cluster (plan, Spare cells)
 set spare_drop_distance 10.0
+# The hand-off promises this many clusters on every outline; a smaller core
+# that needs fewer for its reach gets the rest at its worst-covered points
+set spare_clusters_min 48
 # Clear of a macro's halo and pin keep, and of the core's edge
 set spare_clearance 4.0
 set spare_edge_clearance 1.0

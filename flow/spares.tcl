@@ -151,8 +151,8 @@ foreach interface $spare_interfaces {
 # Reach
 # Every point of the core on a 2 um grid where cells can stand (outside the
 # macros and their halo) must have a cluster within spare_reach, Manhattan; the worst point
-# gets a cluster of its own until it does. Over the macros the figure is
-# reported only.
+# gets a cluster of its own until it does, and until there are spare_clusters_min
+# clusters. Over the macros the figure is reported only.
 set macro_boxes {}
 set halo [to_dbu $macro_halo]
 foreach inst [$block getInsts] {
@@ -201,7 +201,7 @@ proc worst_point {{over_macros 0}} {
 set added 0
 while {1} {
   lassign [worst_point] worst wx wy
-  if {[to_um $worst] <= $spare_reach} {
+  if {[to_um $worst] <= $spare_reach && [llength $clusters] >= $spare_clusters_min} {
     break
   }
   if {[incr added] > 20} {

@@ -9,12 +9,19 @@ import re
 import sys
 from pathlib import Path
 
+try:
+    import tomllib
+except ModuleNotFoundError:
+    tomllib = None
+
 MACRO_COUNT = {"fakeram_256x128": 16, "fakeram_256x64": 4, "fakeregfile_64x64": 4}
 BANK_EDGE = {0: "north", 1: "south"}
 ALLOWED_ORIENTATIONS = {"N", "FN"}
 # The kit's macros have their signal pins on the west edge
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 TOP_METAL = 7
+STRAP_LAYER = "M7"
+SUPPLIES = ("VDD", "VSS")
 
 
 class Unreadable(Exception):
@@ -78,8 +85,53 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def read_straps(path, text, unit):
+    """Path segments on the strap layer of each special net, as (x, y low, y high) in nm; None without
+    a SPECIALNETS section."""
+    match = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not match:
+        return None
+    straps = {}
+    for record in re.split(r";\s*\n", match.group(1)):
+        record = " ".join(record.split())
+        if not record.startswith("- "):
+            continue
+        net = plain(record.split()[1])
+        straps.setdefault(net, [])
+        if re.search(rf"\+ (?:RECT|POLYGON) {STRAP_LAYER} ", record):
+            raise Unreadable(f"{path}: {net} has {STRAP_LAYER} shapes other than paths")
+        for statement in re.split(r" \+ (?:ROUTED|FIXED|COVER|SHIELD \S+) | NEW ", record)[1:]:
+            if statement.split()[:1] != [STRAP_LAYER]:
+                continue
+            statement = re.sub(r" \+ (?:USE|SOURCE|WEIGHT|ORIGINAL|PATTERN|ESTCAP|FIXEDBUMP|PROPERTY)\b.*", "", statement)
+            wire = re.fullmatch(r"\S+ \d+(?: \+ (?:SHAPE|STYLE|MASK) \S+)*((?: \( \S+ \S+(?: -?\d+)? \))+)( \S+)?",
+                                statement)
+            if not wire:
+                raise Unreadable(f"{path}: cannot read the {net} wiring '{statement[:80]}'")
+            # A lone point with a via name is a via, not a wire
+            points = re.findall(r"\( (\S+) (\S+)", wire.group(1))
+            x = y = None
+            corners = []
+            for point_x, point_y in points:
+                try:
+                    x = x if point_x == "*" else int(point_x)
+                    y = y if point_y == "*" else int(point_y)
+                except ValueError as error:
+                    raise Unreadable(f"{path}: {net} wiring point ( {point_x} {point_y} )") from error
+                if x is None or y is None:
+                    raise Unreadable(f"{path}: {net} wiring starts with *")
+                corners.append((round(x * 1000 / unit), round(y * 1000 / unit)))
+            for (x_a, y_a), (x_b, y_b) in zip(corners, corners[1:]):
+                if x_a == x_b:
+                    straps[net].append((x_a, min(y_a, y_b), max(y_a, y_b)))
+                elif y_a != y_b:
+                    raise Unreadable(f"{path}: {net} has a diagonal {STRAP_LAYER} wire")
+    return straps
+
+
 def read_def(path, row_height):
-    """DIEAREA, ROWs, COMPONENTS, PINS and NETS of a DEF, in microns."""
+    """DIEAREA, ROWs, COMPONENTS, PINS, NETS and the straps of the special nets of a DEF, in microns
+    (straps in nm)."""
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "layers": set()}
     with open_text(path) as file:
         text = file.read()
@@ -96,6 +148,7 @@ def read_def(path, row_height):
         design["rows"].append((x / unit, y / unit, (x + count * step) / unit, y / unit + row_height))
     for match in re.finditer(r"^TRACKS \S+ -?\d+ DO \d+ STEP \d+ LAYER (.+?) ;", text, re.M):
         design["layers"].update(match.group(1).split())
+    design["straps"] = read_straps(path, text, unit)
 
     for section in ("COMPONENTS", "PINS", "NETS"):
         match = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.M | re.S)
@@ -135,8 +188,8 @@ def read_def(path, row_height):
 
 def core_of(design):
     rows = design["rows"]
-    return (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[2] for row in rows), max(row[3] for row in rows))
+    return tuple(round(value, 4) for value in (min(row[0] for row in rows), min(row[1] for row in rows),
+                                               max(row[2] for row in rows), max(row[3] for row in rows)))
 
 
 def overlap(a, b):
@@ -148,7 +201,8 @@ def box_of(component, sizes):
     width, height = sizes[component["cell"]]
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
-    return (x, y, x + width, y + height)
+    # Rounded to 0.1 nm: a sum such as 259.588 + 8.36 otherwise lands past the core edge
+    return tuple(round(value, 4) for value in (x, y, x + width, y + height))
 
 
 def bank_of(name):
@@ -274,12 +328,14 @@ def check_macros(checks, settings, placed, sizes):
 
 def check_plan(checks, settings, placed, sizes):
     """Bands of two banks: stacked state macros, facing vector pairs, pins facing open room,
-    the export buffer stack at the southeast corner, and pins only in the gaps of the bands."""
+    the export buffer stack on the east edge, and pins only in the gaps of the bands."""
     core = core_of(placed)
     channel = setting(settings, "pin_channel", float)
     pitch = setting(settings, "buffer_pitch", float)
     state_gap = setting(settings, "state_gap", float)
     halo = setting(settings, "macro_halo", float)
+    stack_offset = setting(settings, "stack_offset", float)
+    room_min = setting(settings, "band_room_min", float)
     macros = {name: component for name, component in placed["components"].items()
               if component["cell"] in MACRO_COUNT and component["place"]}
     boxes = {name: box_of(component, sizes) for name, component in macros.items()}
@@ -327,11 +383,29 @@ def check_plan(checks, settings, placed, sizes):
         checks.expect(room >= channel - 0.0005,
                       f"macro {name} has {room:.3f} um in front of its {side} pins, under {channel}")
 
+    # The stack stands stack_offset up the east edge
     stack = sorted(of("fakeregfile_64x64"), key=lambda name: boxes[name][1])
     for index, name in enumerate(stack):
-        expected = core[1] + index * pitch
+        expected = core[1] + stack_offset + index * pitch
         checks.expect(abs(boxes[name][1] - expected) < 0.0005 and abs(boxes[name][2] - core[2]) < 0.0005,
-                      f"export buffer {name} is not at ({core[2]:.3f}, {expected:.3f}) in the stack")
+                      f"export buffer {name} is not flush with the core's east edge at y = {expected:.3f} "
+                      f"(stack_offset {stack_offset} um, buffer_pitch {pitch} um)")
+
+    # Room in front of the stack's west pins, outside the halos, up to the nearest macro beside the
+    # stack or the core's west edge
+    if stack:
+        west = min(boxes[name][0] for name in stack)
+        low = min(boxes[name][1] for name in stack) - halo
+        high = max(boxes[name][3] for name in stack) + halo
+        room, bound = west - halo - core[0], "the core's west edge"
+        for name, box in boxes.items():
+            if name in stack or box[2] > west or box[1] - halo >= high or box[3] + halo <= low:
+                continue
+            if west - halo - (box[2] + halo) < room:
+                room, bound = west - halo - (box[2] + halo), name
+        checks.expect(room >= room_min - 0.0005,
+                      f"the export buffer stack has {room:.3f} um of room in front of its west pins "
+                      f"up to {bound}, under band_room_min {room_min} um")
 
     # Signal pins of the north, south and east edges lie clear of the macros along that edge
     blocked = {"north": [], "south": [], "east": []}
@@ -354,6 +428,119 @@ def check_plan(checks, settings, placed, sizes):
         where = y if edge == "east" else x
         checks.expect(not any(low < where < high for low, high in blocked[edge]),
                       f"pin {name} on the {edge} edge faces a macro, not a gap of the band")
+
+
+def feed_grid(settings, core):
+    """Feed points of each supply inside the core, in nm: columns at the net's offset from the core's
+    west edge and every feed pitch east of it, points on them every feed pitch up from its south edge."""
+    pitch = round(setting(settings, "feed_pitch", float) * 1000)
+    if pitch <= 0:
+        raise Unreadable(f"feed_pitch is {pitch / 1000} um")
+    x0, y0, x1, y1 = (round(value * 1000) for value in core)
+    grid = {}
+    for net in SUPPLIES:
+        offset = round(setting(settings, f"feed_offset_{net.lower()}", float) * 1000)
+        grid[net] = [(x, y) for x in range(x0 + offset, x1, pitch) if x >= x0 for y in range(y0, y1 + 1, pitch)]
+    return grid, pitch
+
+
+def read_power_sources(path):
+    """[power.sources] of a sign-off file: each supply's points as ("M7", x, y) in nm."""
+    with open_text(path) as file:
+        text = file.read()
+    if tomllib:
+        try:
+            power = tomllib.loads(text).get("power")
+        except tomllib.TOMLDecodeError as error:
+            raise Unreadable(f"{path}: {error}") from error
+        sources = power.get("sources") if isinstance(power, dict) else None
+    else:
+        sources = read_sources_table(path, text)
+    if not isinstance(sources, dict):
+        raise Unreadable(f"{path}: no [power.sources] table")
+    points = {}
+    for net in SUPPLIES:
+        entries = sources.get(net)
+        if not isinstance(entries, list) or not entries:
+            raise Unreadable(f"{path}: no {net} points in [power.sources]")
+        points[net] = []
+        for entry in entries:
+            if (not isinstance(entry, list) or len(entry) != 3 or not isinstance(entry[0], str)
+                    or not all(isinstance(value, (int, float)) for value in entry[1:])):
+                raise Unreadable(f"{path}: {net} point {entry} is not [layer, x, y]")
+            points[net].append((entry[0], round(entry[1] * 1000), round(entry[2] * 1000)))
+    return points
+
+
+def read_sources_table(path, text):
+    """[power.sources] by hand, for a Python without tomllib: NET = [["M7", x, y], ...] lines."""
+    sources = None
+    table = None
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        header = re.fullmatch(r"\[\s*([\w.\s]+?)\s*\]", line)
+        if header:
+            table = re.sub(r"\s", "", header.group(1))
+            if table == "power.sources":
+                sources = {}
+            continue
+        if table != "power.sources":
+            continue
+        assignment = re.fullmatch(r"(\w+)\s*=\s*\[(.*)\]", line)
+        if not assignment:
+            raise Unreadable(f"{path}: cannot read '{line[:80]}' in [power.sources]")
+        body = assignment.group(2).strip()
+        entries = re.findall(r"\[\s*\"([^\"]*)\"\s*,\s*(-?[\d.]+)\s*,\s*(-?[\d.]+)\s*\]", body)
+        if re.sub(r"\[[^\[\]]*\]|[\s,]", "", body) or len(entries) != body.count("["):
+            raise Unreadable(f"{path}: cannot read the {assignment.group(1)} points in [power.sources]")
+        sources[assignment.group(1)] = [[layer, float(x), float(y)] for layer, x, y in entries]
+    return sources
+
+
+def check_feeds(checks, settings, placed, sources_path):
+    """Every feed point of the settings' grid on a strap of its own net, the straps on the grid on their
+    own net's phase, and sign-off's power sources, when given, on exactly the grid."""
+    core = core_of(placed)
+    grid, pitch = feed_grid(settings, core)
+    straps = placed["straps"] or {}
+    y0, y1 = round(core[1] * 1000), round(core[3] * 1000)
+    phase = {net: round(setting(settings, f"feed_offset_{net.lower()}", float) * 1000) % pitch for net in SUPPLIES}
+    x0 = round(core[0] * 1000)
+    for net in SUPPLIES:
+        own = straps.get(net, [])
+        if not own:
+            checks.expect(False, f"the placed DEF has no {net} straps on {STRAP_LAYER}")
+            continue
+        unfed = [(x, y) for x, y in grid[net] if not any(x == centre and low <= y <= high for centre, low, high in own)]
+        checks.expect(not unfed, f"{len(unfed)} of {len(grid[net])} {net} feed points lie on no {net} "
+                      f"{STRAP_LAYER} strap, such as {', '.join(f'({x / 1000:.3f}, {y / 1000:.3f})' for x, y in unfed[:3])}")
+        other = next(name for name in SUPPLIES if name != net)
+        astray = sorted({centre for centre, low, high in own
+                         if low <= y0 and high >= y1 and (centre - x0) % pitch == phase[other] != phase[net]})
+        checks.expect(not astray, f"{net} {STRAP_LAYER} straps at x = "
+                      f"{', '.join(f'{x / 1000:.3f}' for x in astray[:3])} stand on the {other} feed phase")
+
+    if sources_path is None:
+        return
+    sources = read_power_sources(sources_path)
+    for net in SUPPLIES:
+        points = sources[net]
+        wanted = {(STRAP_LAYER, x, y) for x, y in grid[net]}
+        given = set(points)
+        missing = sorted(wanted - given)
+        extra = sorted(given - wanted)
+        checks.expect(not missing and not extra and len(points) == len(given),
+                      f"{sources_path}: {net} sources are not the feed grid: {len(missing)} of {len(wanted)} "
+                      f"points missing{describe(missing)}, {len(extra)} extra{describe(extra)}, "
+                      f"{len(points) - len(given)} repeated")
+
+
+def describe(points):
+    if not points:
+        return ""
+    return " (" + ", ".join(f"[{layer}, {x / 1000:.3f}, {y / 1000:.3f}]" for layer, x, y in points[:3]) + ")"
 
 
 def expected_edge(port):
@@ -525,6 +712,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written by the detailed placement stage")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitch stage")
     parser.add_argument("--final", help="DEF of the final layout, whose clock gates are checked too")
+    parser.add_argument("--power-sources", help="sign-off's power sources ([power.sources]), which must be "
+                                                "the settings' feed grid")
     arguments = parser.parse_args()
 
     checks = Checks()
@@ -544,6 +733,9 @@ def main():
         check_layers(checks, settings, placed)
         check_chains(checks, settings, placed, arguments.chains)
         check_gates(checks, settings, placed, "placed")
+        check_feeds(checks, settings, placed, arguments.power_sources)
+        if arguments.power_sources is None:
+            print("note: the feed points are checked on the placed DEF only, since no --power-sources was given")
         if arguments.final:
             check_gates(checks, settings, read_def(arguments.final, row_height), "final")
     except (Unreadable, OSError, KeyError) as error:

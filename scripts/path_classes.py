@@ -36,8 +36,11 @@ CLASSES = [
     ("export control to the assembler", "u_export.*", "u_assembler.*"),
     ("configuration to the flow-end store", "u_cdc.*", "g_bank*"),
     ("bank read row to the vector macros", "g_bank*.read_*", "g_bank*u_macro*"),
+    ("bank queue to the vector macros", "g_bank*.queue*", "g_bank*u_macro*"),
+    ("bank read row to the hazard unit", "g_bank*.read_*", "g_bank*u_hazard*"),
     ("local resets to clock-gate enables", "*rst_local_n*", "*"),
     ("scan inputs", "scan_in*", "*"),
+    ("to scan outputs", "*", "scan_out*"),
     ("export output stage to the buffer count", "u_export.*", "u_export.*"),
 ]
 

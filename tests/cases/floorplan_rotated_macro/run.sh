@@ -1,6 +1,7 @@
 #!/bin/bash
 # Cases of scripts/check_floorplan.py: a layout of the flow with one bank macro turned to S,
-# and the same layout against settings whose fixed core is one site narrower
+# and the same layout against settings whose fixed core is one site narrower. The layout was cut
+# without its power straps, so its report also finds no M7 straps under the feed points.
 set -u
 cd "$(dirname "$0")/../../.."
 out=${1:-build/floorplan_cases}
