@@ -419,3 +419,64 @@ covers it.
        survive.
      - equivalence of synthesis with the RTL; ``make rtl-equal`` (counters against Release
        1.2.1's); the arithmetic proof's failing cases
+
+Review of the Release 1.4 plan: a compact derivative
+----------------------------------------------------
+
+The plan lays Release 1.3's netlist out again on the chip's smaller place for each engine (die at
+most 55,000 um2, 4:3, the same pin edges) and signs the derivative off at 833 and 943 ps. It was
+read once against the Release 1.3 block, its floorplan settings, power grid, sign-off
+configurations and records. Each row gives the failing case, its severity, the fix taken into
+the plan and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - On the widest core within the area (265.032 x 198.720 um) the south band with the 32 um
+       APB gap leaves 10.19 um in front of the export buffer stack after both halos, under the
+       12 um room stop. A state column cannot move into the 30.7 um centre band, since a state
+       macro is 42 um tall and macros are never rotated.
+     - high
+     - Two sketches were judged through global route: the APB gap at 20 um (22.19 um in front
+       of the stack) and the stack raised up the east edge beside the north band (12.65 um in
+       front of it). The first was chosen and its gap then widened to 24 um (18.19 um), where
+       the 20 um column's congestion had detoured the clock nets of bank 1's gate copies.
+     - the floorplan and scan check on the derivative (room in front of the stack with the
+       halos, with a case that fails); the feasibility and closure records' congestion maps
+   * - C2
+     - With feeds at core x0 + 30k the derivative keeps 56 VDD and 63 VSS points, and the
+       buffer stack lies 20.9 um from its VDD column with no VSS column over it, about 3.3% of
+       drop at 833 ps by estimate.
+     - high
+     - The feed phase is VDD at core x0 + 8.8 + 30k and VSS at x0 + 23.8 + 30k (63 points
+       each), which puts the stack 12.05 um from its VDD column with a VSS column over it, as
+       in the base layout. It is an outline setting and stated in the integration notes. Each
+       candidate had a drop run at the 833 ps SRAM powers; no local M6 pairs were needed.
+     - sign-off's drop check in both derivative configurations; the feed-point rule of the
+       floorplan check against ``signoff/ffe_compact_power.toml`` (with cases that fail)
+   * - C3
+     - The frozen netlist fills 59.4% of the derivative's core, so the 52% utilization and the
+       53% fit stops of the floorplan, spares and floorplan check end the run at its first step.
+     - medium
+     - For the derivative the chip's outline replaces the starting utilization, and its fit
+       stop is 61%, both outline settings. The base keeps 52% and 53%.
+     - the floorplan check of each layout; the derivative's case fails on the base's 53% stop
+   * - C4
+     - The shared sign-off file set the final database, netlist, DEF and GDS paths, and included
+       files cannot override one another, so a derivative configuration including it would
+       judge the Release 1.3 layout. The base's feed points lie partly outside the derivative's
+       die.
+     - high
+     - ``signoff/ffe_block.toml`` keeps only what both layouts share (platform, macros,
+       allowances, inserted ports, workload, crossings). Each layout has its own file of paths
+       (``signoff/ffe_layout.toml``, ``signoff/ffe_compact_layout.toml``) and of feed points,
+       the derivative's written by ``scripts/power_sources.py`` from its grid.
+     - ``signoff validate`` of the four configurations; a ``--only layout`` run of each with its
+       own output folder, showing its die and feed points
