@@ -4,46 +4,77 @@ Integration notes
 The block is one feature engine. The chip places four of them, one per 400GbE port, each
 beside its flow table and classifier. This page is what the chip team works from: the outline,
 the pins, the clocks and budgets, resets, power, scan, the spare cells and the views that we
-hand off. The block comes in two speed grades from one layout: clk at 833 ps (1.20 GHz) and at
-943 ps (1.06 GHz). The layout is closed at 833 ps, and every check at 943 ps is looser, so a chip
-of either grade takes the same views. Figures come from the sign-off of Release 1.3 (run records
-of the grade's feasibility, RTL and closure) unless a line names another run.
+hand off. The block comes in two speed grades: clk at 833 ps (1.20 GHz) and at 943 ps (1.06
+GHz). Each layout is closed at 833 ps, and every check at 943 ps is looser, so a chip of either
+grade takes the same views of a layout.
+
+From Release 1.4 there are two layouts of the same netlist. The base layout is Release 1.3's,
+unchanged. The compact derivative fits the chip's smaller place for each engine (die at most
+55,000 um2), with the same pin edges, the same function and the same targets; its outline,
+pin spans, feed phase, clock arrivals, power and drop differ, and each section below gives both.
+Figures of the base come from the sign-off of Release 1.3 (run records of the grade's
+feasibility, RTL and closure), those of the derivative from the sign-off of Release 1.4 (run
+records of the derivative's feasibility and closure), unless a line names another run.
 
 Outline
 -------
 
-The die is 292.086 x 218.160 um (63,722 um2), the core 286.254 x 213.840 um with its origin at
-(2.916, 2.160). The outline was fixed at RTL freeze from the frozen netlist's cell and macro
-area at 52% utilization and 4:3 (plan, Floorplan), and it does not move between builds. The
-block uses M1 to M7 only. Nothing is drawn above M7, so the chip owns M8 and M9 over the block.
+Both outlines are 4:3 with the long side east-west, and the core's origin is at (2.916, 2.160)
+in both. Each outline is fixed and does not move between builds. The block uses M1 to M7
+only. Nothing is drawn above M7, so the chip owns M8 and M9 over the block.
 
-Bank 0's ten SRAMs form a band along the north edge and bank 1's along the south edge, each
-84 um tall. The four export-buffer register files are stacked at the south-east corner, up to
-114.4 um from the south edge. The logic sits in the band between.
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Die (um)
+     - Core (um)
+     - Sized by
+   * - base (``make``, ``signoff/ffe.toml``, ``signoff/ffe_1g2.toml``)
+     - 292.086 x 218.160 (63,722 um2)
+     - 286.254 x 213.840
+     - the netlist's cells and macros at 52% at RTL freeze (plan, Floorplan)
+   * - compact (``make OUTLINE=compact``, ``signoff/ffe_compact.toml``,
+       ``signoff/ffe_compact_1g2.toml``)
+     - 270.864 x 203.040 (54,996 um2)
+     - 265.032 x 198.720
+     - the chip's place of at most 55,000 um2; the netlist fills 59.4% of the core
+
+In both, bank 0's ten SRAMs form a band along the north edge and bank 1's along the south edge,
+each 84 um tall. The four export-buffer register files are stacked at the south-east corner,
+up to 114.4 um from the south edge. The logic sits in the band between, 45.8 um tall in the
+base layout and 30.7 um in the compact one.
 
 Pins
 ----
 
-Exact pin positions are in the LEF abstract. Every signal pin has a buffer beside it.
+Exact pin positions are in each layout's LEF abstract. Every signal pin has a buffer beside it.
+Spans are in die coordinates, and the pins lie inside them with the macro halo and a 1 um
+margin at each end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 45 15
+   :widths: 32 27 27 14
 
    * - Interface
-     - Edge, span from the core origin
+     - Base layout
+     - Compact layout
      - Layer
    * - ``desc_valid``, ``desc_data``, ``desc_ready``
      - north, 136.0 to 156.0 um (gap in bank 0's band)
+     - north, 125.4 to 145.4 um
      - M5
    * - ``exp_valid``, ``exp_data``, ``exp_ready``
-     - east, from 114.4 um up to the north edge
+     - east, from 114.4 um up to the north edge (216.0 um)
+     - east, from 114.4 um up to the north edge (200.9 um)
      - M4
    * - ``pclk``, ``apb_*``, ``scan_*``
      - south, 107.8 to 139.8 um (gap in bank 1's band)
+     - south, 107.8 to 131.8 um
      - M5
    * - ``clk``, ``rst_n``
      - south, west end (within 14 um of the corner)
+     - the same
      - M5
 
 Clocks
@@ -52,33 +83,42 @@ Clocks
 ``clk`` (833 ps at 1.20 GHz, or 943 ps at 1.06 GHz) and ``pclk`` (10 ns) are asynchronous to
 each other. Inside the block ``clk`` reaches its registers after this insertion delay from the
 pin, with the board-side driver of the constraints (a BUFx2) in front of the pin. It does not
-depend on the grade:
+depend on the grade, but it does on the layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Layout, corner
      - Mean (registers)
      - Latest register
      - Earliest sink (an SRAM)
-   * - SS
+   * - base, SS
      - 250.9 ps
      - 289.9 ps
      - 232.4 ps
-   * - FF
+   * - base, FF
      - 168.3 ps
      - 199.8 ps
      - 155.5 ps
+   * - compact, SS
+     - 269.9 ps
+     - 314.8 ps
+     - 246.1 ps
+   * - compact, FF
+     - 181.5 ps
+     - 219.9 ps
+     - 168.2 ps
 
-The SRAM clock pins are clocked up to 65 ps ahead of the latest register on purpose, to cover
-the SRAMs' 55 ps hold time; the spread of all clock pins stays within the 80 ps skew limit.
-For ``pclk`` the mean arrival is 83.5 ps at SS and 54.6 ps at FF. The spare flops are ``clk``
+The SRAM clock pins are clocked up to 65 ps (base) and 69 ps (compact) ahead of the latest
+register on purpose, to cover the SRAMs' 55 ps hold time; the spread of all clock pins stays
+within the 80 ps skew limit. For ``pclk`` the mean arrival is 83.5 ps at SS and 54.6 ps at FF
+in the base layout, and 103.7 and 69.8 ps in the compact one. The spare flops are ``clk``
 sinks and lie within the registers' spread. Mean arrivals are from
 ``make try-views`` on the release build, the others from the project's clock check in the
 release sign-off.
 
 The chip's tree should deliver ``clk`` to this pin earlier than to the flow table's and the
-classifier's registers by the block's mean insertion, so that those registers and the block's
+classifier's registers by the mean insertion of the layout it places, so that those registers and the block's
 port registers see the edge together. The port budgets below assume exactly that.
 
 Port budgets
@@ -86,8 +126,8 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers, as sign-off measures them.
 They are absolute and the same at both grades, so at 833 ps the block keeps 110 ps less of each
-than at 943 ps (plan, Port budgets). The port registers lie within 16.6 ps of the mean arrival
-at every corner.
+than at 943 ps (plan, Port budgets). The port registers lie within 16.6 ps (base) and 18.4 ps
+(compact) of the mean arrival at every corner.
 An input budget is the time after that edge by which the chip delivers the signal at the pin,
 and an output budget is the time that the block takes from that edge to its pin. Minimum
 delays are 0 ps on both sides, so the chip's registers must hold their outputs until its own
@@ -149,30 +189,66 @@ Power
 -----
 
 VDD and VSS are fed from M7. The block's M7 straps pass through the chip's feed points, which
-lie on a 30 um grid: VDD at x = 32.916 + 30 k um (k = 0 to 8) and VSS at x = 17.916 + 30 k um
-(k = 0 to 9), each at y = 2.160 + 30 j um (j = 0 to 7), in core coordinates plus the origin
-above. The static drop inside the block, fed at those points with the workload's power, and
-the power at the workload at TT, with the SRAMs at their stated figures (scaled by 1.20/1.06 for
-the faster grade), are:
+lie on a 30 um grid, each at y = 2.160 + 30 j um, with a phase in x that differs between the
+layouts (die coordinates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD columns
+     - VSS columns
+     - Rows
+   * - base
+     - x = 32.916 + 30 k um (k = 0 to 8)
+     - x = 17.916 + 30 k um (k = 0 to 9)
+     - j = 0 to 7 (72 and 80 points)
+   * - compact
+     - x = 11.716 + 30 k um (k = 0 to 8)
+     - x = 26.716 + 30 k um (k = 0 to 8)
+     - j = 0 to 6 (63 and 63 points)
+
+The compact layout's phase is agreed with the chip floorplan so that the export buffer stack,
+the densest load, lies 12.05 um from its VDD column (x = 251.716 um) with a VSS column
+(x = 266.716 um) over it, as in the base layout. The static drop inside the block, fed at those
+points with the workload's power, and the power at the workload at TT, with the SRAMs at their
+stated figures (scaled by 1.20/1.06 for the faster grade), are:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 833 ps (1.20 GHz)
-     - 943 ps (1.06 GHz)
-   * - IR drop, VDD / VSS, of the 3% per rail that block and chip share
-     - 2.44% (17.1 mV) / 2.33% (16.3 mV)
-     - 2.15% (15.1 mV) / 2.06% (14.4 mV)
-   * - power, total / SRAMs / standard cells
-     - 91.2 / 72.8 / 18.35 mW
-     - 80.5 / 64.2 / 16.23 mW
-   * - standard cells: clock network / sequential / combinational / leakage
-     - 6.86 / 6.74 / 4.76 / 0.10 mW
-     - 6.06 / 5.96 / 4.21 / 0.10 mW
+     - base, 833 ps
+     - base, 943 ps
+     - compact, 833 ps
+     - compact, 943 ps
+   * - IR drop, VDD, of the 3% per rail that block and chip share
+     - 2.44% (17.1 mV)
+     - 2.15% (15.1 mV)
+     - 2.55% (17.8 mV)
+     - 2.25% (15.7 mV)
+   * - IR drop, VSS
+     - 2.33% (16.3 mV)
+     - 2.06% (14.4 mV)
+     - 1.58% (11.1 mV)
+     - 1.39% (9.8 mV)
+   * - power, total / SRAMs / standard cells (mW)
+     - 91.2 / 72.8 / 18.35
+     - 80.5 / 64.2 / 16.23
+     - 91.5 / 73.0 / 18.48
+     - 80.8 / 64.4 / 16.34
+   * - standard cells: clock network / sequential / combinational / leakage (mW)
+     - 6.86 / 6.74 / 4.76 / 0.10
+     - 6.06 / 5.96 / 4.21 / 0.10
+     - 6.79 / 6.74 / 4.95 / 0.11
+     - 6.01 / 5.95 / 4.38 / 0.11
 
-The chip's grid down to the feed points may therefore drop 0.56% on VDD and 0.67% on VSS at
-1.20 GHz. Four engines draw 365 mW at 1.20 GHz and 322 mW at 1.06 GHz.
+The worst VDD drop of both layouts is at the lowest export buffer macro
+(``u_export.g_lane[0].u_rf.u_macro``, at the south-east corner). The base layout's worst VSS
+drop is under bank 0's band (north-west), the compact layout's in the clock gap at the south-west
+corner (``clkbuf_4_0__f_clk``). The chip's grid down to the feed points may therefore drop 0.45%
+on VDD and 0.67% on VSS at 1.20 GHz (the smaller of each rail's remainder over both layouts).
+Four engines draw about 366 mW at 1.20 GHz and 323 mW at 1.06 GHz.
 
 Clock gates
 -----------
@@ -209,8 +285,11 @@ outputs as data, not as control.
 Spare cells
 -----------
 
-The base layers carry 48 clusters of spare cells for metal-only changes, spread so that every
-cell site lies within 40 um of a cluster (plan, Spare cells). A cluster holds two NAND2, two
+The base layers of each layout carry 48 clusters of spare cells for metal-only changes, spread
+so that every cell site lies within 40 um of a cluster (plan, Spare cells): within 39.5 um in
+the base layout and 32.4 um in the compact one, whose 8 x 6 grid of cluster centres has a
+33.1 um pitch. The smaller core needs fewer clusters for that reach, and it keeps 48, the last
+at its worst-covered point, so that a change has the same stock of spares on either layout. A cluster holds two NAND2, two
 NOR2, two inverters, an AO21, an XOR2, a BUFx2, a BUFx4 and an SDFHx1 flop, all with inputs
 tied low by the cluster's own TIELO and outputs open. The spare flops are clocked by ``clk``
 leaves like any register and stand outside the scan chains, so a spare flop taken by a change
@@ -220,7 +299,8 @@ written from the final layout.
 
 Release 1.1 used two spares for the STALL_COUNT change below. Release 1.2 is an all-layer
 revision with that change in the RTL, so all 528 spares are free again, and they stay free in
-the Release 1.3 layout, which is placed afresh with them.
+the Release 1.3 layout and in the compact layout of Release 1.4, which are placed afresh with
+them. Each layout has its own spare map, since the clusters stand at other places.
 
 Metal-only changes
 ------------------
@@ -249,7 +329,8 @@ A change must keep the ports, pins and their order, the outline, the clock tree 
 layers: no cell is added, removed, moved or resized, and the fill stays. The router also moves
 a few wires of nets that were not touched, clock nets among them; the ECO's report lists each
 with the wire it lost and gained, and the timing of both modes covers them. The next change
-starts from the Release 1.3 layout, where every spare is free. A change that needs a
+starts from the layout that it patches, the base or the compact one, where every spare is
+free; the targets take ``OUTLINE`` like the others, and have been run on the base layout only. A change that needs a
 new register takes a spare flop, which scan does not reach; a change that needs a clock gate,
 a new port or more cells than one or two clusters hold is not a metal-only change.
 
@@ -265,8 +346,9 @@ else changes at the ports or in the register map.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the release into ``build/handoff`` (``make eco-handoff``
-writes those of a metal-only change), rebuilding from the committed files and the installed
+``make handoff`` writes the views of the base layout into ``build/handoff``, and ``make handoff
+OUTLINE=compact`` those of the compact layout into ``build/compact/handoff`` (``make
+eco-handoff`` writes those of a metal-only change), rebuilding from the committed files and the installed
 kit, from synthesis on if the build folder is empty, and writes ``MANIFEST.txt`` with each
 view's size, SHA-256 and the commit it came from.
 
@@ -302,7 +384,8 @@ view's size, SHA-256 and the commit it came from.
 From Release 1.2 the timing views read no port better than the block's own sign-off timing,
 and no port more than 15 ps worse, at SS setup and FF hold in both the functional and the shift
 mode, with the budgets counted from the mean clock arrival without the board-side driver
-(``clk`` 237.0 ps at SS and 161.8 ps at FF, ``pclk`` 68.6 and 47.7 ps, in Release 1.3). ``make handoff`` measures each port against the block and adds the difference
+(``clk`` 237.0 ps at SS and 161.8 ps at FF, ``pclk`` 68.6 and 47.7 ps, in the base layout;
+``clk`` 255.6 and 174.8 ps, ``pclk`` 85.0 and 61.5 ps, in the compact one). ``make handoff`` measures each port against the block and adds the difference
 to the port's arcs where the tool's model read it better, and ``make try-views`` reads the
 written views back in both modes and fails on any optimistic port (run record of the timing
 views). No extra margin at the inputs is needed. The clock-to-output arcs do not carry the

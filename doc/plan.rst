@@ -378,6 +378,34 @@ gather from each bank runs east in the 46 um center band and over the
 macros on M5 to M7. Pins are on M4 (east edge) and M5 (north and south edges), and signals
 route on M2 to M7.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+From Release 1.4 the same netlist has a second layout for a chip whose floorplan gives each
+engine at most 55,000 um2, still 4:3 with the long side east-west. There the chip's outline,
+not a utilization, sizes the core. With the base's margins (5.832 x 4.320 um together) the
+widest 4:3 die within the area has a core of 92 row pairs, 198.72 um, and 4,908 sites,
+265.032 um, so the die is 270.864 x 203.040 um (54,996 um2). The netlist's 31,305 um2 of cells
+and macros then fill 59.44% of the core, 59.55% with the spares, so the derivative's fit stop
+is 61%, where the base keeps its 52% outline and 53% stop.
+
+The bands stay 84 um tall, so the centre band is 30.72 um. A state column is 84.1 um tall and
+cannot move into it, and macros are never rotated. The south band is 14 + 90.88 + APB gap +
+107.6 um long, and the stack is 8.36 um wide, so the gap sets the room in front of the
+stack's pins: 10.19 um after both halos at 32 um, under the 12 um room stop, 22.19 um at 20 um
+and 18.19 um at 24 um. The derivative uses 24 um, which still holds the 118 pins (11.3 um at two
+M5 tracks apiece) with room for their wires. A narrower gap crowded the APB column (run record
+of the derivative's feasibility). The descriptor gap stays at the core's middle, which leaves
+31.6 um at the north band's west end and 14.9 um at its east end, and the ``exp_*`` pins take
+the east edge from the top of the stack (114.4 um) to the north edge (200.9 um).
+
+The feed grid keeps its 30 um pitch, but its phase is agreed with the chip: VDD at core x0 +
+8.8 + 30k um and VSS at x0 + 23.8 + 30k um, 63 points each. The stack's centre (x0 + 260.85 um)
+then lies 12.05 um from its VDD column, as in the base layout, with a VSS column over the stack.
+With the base's phase the stack would lie 20.9 um from VDD with no VSS column over it. The
+plan's 8 x 6 grid of spare clusters stands at a 33.1 um pitch, and the derivative keeps the
+base's 48 clusters. Every other figure of the plan holds for both layouts.
+
 Clock tree
 ----------
 
