@@ -43,3 +43,47 @@ ffe_1g2,stdcell_sequential_power_mw,6.73956
 ffe_1g2,synth_cells,33484
 ffe_1g2,timed_endpoints,45642
 ffe_1g2,wire_length_um,858414
+ffe_compact,bench_cycles,59550
+ffe_compact,bench_desc_per_clk,0.8882
+ffe_compact,bench_end_latency_clk,7
+ffe_compact,bench_workload_end_ns,55674.4
+ffe_compact,bench_workload_start_ns,24774.2
+ffe_compact,cell_area_um2,6713.16
+ffe_compact,core_area_um2,52667.2
+ffe_compact,die_area_um2,54996.2
+ffe_compact,excepted_endpoints,320
+ffe_compact,exceptions,10
+ffe_compact,hold_slack_ns,0.01085
+ffe_compact,max_delays_ns,0.943
+ffe_compact,period_ns,0.943
+ffe_compact,power_mw,80.7706
+ffe_compact,setup_slack_ns,0.152223
+ffe_compact,stdcell_clock_power_mw,6.00756
+ffe_compact,stdcell_combinational_power_mw,4.3797
+ffe_compact,stdcell_power_mw,16.3411
+ffe_compact,stdcell_sequential_power_mw,5.95386
+ffe_compact,synth_cells,33484
+ffe_compact,timed_endpoints,45642
+ffe_compact,wire_length_um,922325
+ffe_compact_1g2,bench_cycles,59646
+ffe_compact_1g2,bench_desc_per_clk,0.8882
+ffe_compact_1g2,bench_end_latency_clk,7
+ffe_compact_1g2,bench_workload_end_ns,49209.2
+ffe_compact_1g2,bench_workload_start_ns,21913.5
+ffe_compact_1g2,cell_area_um2,6713.16
+ffe_compact_1g2,core_area_um2,52667.2
+ffe_compact_1g2,die_area_um2,54996.2
+ffe_compact_1g2,excepted_endpoints,320
+ffe_compact_1g2,exceptions,10
+ffe_compact_1g2,hold_slack_ns,0.01085
+ffe_compact_1g2,max_delays_ns,0.833
+ffe_compact_1g2,period_ns,0.833
+ffe_compact_1g2,power_mw,91.5124
+ffe_compact_1g2,setup_slack_ns,0.042223
+ffe_compact_1g2,stdcell_clock_power_mw,6.79409
+ffe_compact_1g2,stdcell_combinational_power_mw,4.95287
+ffe_compact_1g2,stdcell_power_mw,18.4821
+ffe_compact_1g2,stdcell_sequential_power_mw,6.73517
+ffe_compact_1g2,synth_cells,33484
+ffe_compact_1g2,timed_endpoints,45642
+ffe_compact_1g2,wire_length_um,922325
