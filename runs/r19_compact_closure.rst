@@ -5,7 +5,10 @@ Release 1.3's synthesized netlist was laid out on the chosen sketch of the feasi
 (APB gap 24 um) and closed at 833 ps to the job targets of Release 1.3. Figures are from the
 release build of 6db2a80 (``make signoff-all SIGNOFF_ARGS=--record`` from a clean checkout with
 an empty build folder). Its compact final def, v and odb are identical to those of the working
-build in another folder, and its base final def, v and odb are identical to Release 1.3's.
+build in another folder, and its base final def, v and odb are identical to Release 1.3's. In
+that run three configurations ended in SIGNOFF PASS; the run of ``signoff/ffe_1g2.toml`` was
+killed by the kernel for want of memory while other sign-off runs shared the machine, and was
+then run whole on the same build with ``--release`` (SIGNOFF PASS, 29 passed).
 
 Floorplan and grid
 ------------------
