@@ -191,3 +191,27 @@ are in the files named in the first column.
      - 0
      - 0
      - 6,655 (cells), 61,213 (core), 63,721 (die)
+   * - r18_compact_feasibility, sketch 1 (APB gap 20 um), at 833 ps
+     - global route; routed for the drop run
+     - +51.1 (global route), +61.2 (routed, flow)
+     - 0
+     - +10.9 (FF, flow)
+     - 0
+     - 0
+     - 6,672 (cells at global route), 52,667 (core), 54,996 (die)
+   * - r18_compact_feasibility, sketch 2 (stack raised), at 833 ps
+     - global route; routed for the drop run
+     - +49.3 (global route), +47.6 (routed, flow)
+     - 0
+     - +10.7 (FF, flow)
+     - 0
+     - 0
+     - 6,589 (cells at global route), 52,667 (core), 54,996 (die)
+   * - r19_compact_closure (6db2a80, release 1.4), compact layout, both configurations
+     - sign-off SIGNOFF PASS at 833 and 943 ps; --release PASS for all four configurations
+     - +42.2 (833 ps), +152.2 (943 ps)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 6,713 (cells), 52,667 (core), 54,996 (die)

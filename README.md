@@ -4,11 +4,44 @@ Agena-FFE is the per-flow packet-sequence feature engine of a traffic-monitoring
 packet descriptors from the flow table, keeps a 16-bit record per packet in the packet's flow
 slot (1,024 slots), and exports a header beat and 32 records per flow to the classifier when
 the flow ends. The block is one flat level, `ffe`, on ASAP7 with the metal stack cut to M7,
-with two bank pipelines and 24 SRAM macros. It comes in two speed grades from one RTL, one
-netlist and one layout: clk at 1.20 GHz (833 ps), which the layout is closed at, and at 1.06 GHz
-(943 ps). The chip carries four engines, one per 400GbE port.
+with two bank pipelines and 24 SRAM macros. It comes in two speed grades from one RTL and one
+netlist: clk at 1.20 GHz (833 ps), which each layout is closed at, and at 1.06 GHz (943 ps).
+The netlist has two layouts: the base layout of Release 1.3 (die 63,722 um2) and, from Release
+1.4, a compact derivative on the chip's smaller place for each engine (die 54,996 um2, at most
+55,000 um2), with the same pin edges and targets. The chip carries four engines, one per
+400GbE port.
+
+The base layout of Release 1.3:
 
 ![Placed layout of Release 1.3 with its standard cells in grey: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the logic in the centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/placed.png)
+
+**Release 1.4** adds the compact derivative, a second layout of Release 1.3's netlist, and
+leaves the base layout as it was. Its commit is 6db2a80. A whole `make signoff-all
+SIGNOFF_ARGS=--record` from a clean checkout of 6db2a80 with an empty build folder built both
+layouts from synthesis to GDS, ran the project's own checks on each (all passed), wrote each
+layout's hand-off views and ran the four sign-off configurations, in 109 minutes on this
+machine's 15 cores with other runs sharing it. Three ended in **SIGNOFF PASS**, with 28 checks
+passed in each: `signoff/ffe.toml` (base layout, 943 ps), `signoff/ffe_compact_1g2.toml` and
+`signoff/ffe_compact.toml` (compact layout, 833 and 943 ps). The run of `signoff/ffe_1g2.toml`
+(base layout, 833 ps) was killed by the kernel for want of memory 185 seconds in, while other
+sign-off runs shared the machine, so the target itself ended in failure. That configuration was
+then run whole on the same build as `signoff run --release` and ended in **SIGNOFF PASS** (29
+passed, `lock` and `record` among them, 40 minutes). `signoff run --release` on that build
+ended in **SIGNOFF PASS** for all four, with 29 checks passed in each, `lock` and `record`
+among them (40, 37, 35 and 34 minutes for `ffe_1g2`, `ffe`, `ffe_compact_1g2` and
+`ffe_compact`; `runs/r19_compact_closure/release_verdicts.txt`). The base layout's final def, v and odb
+are identical to Release 1.3's, and the compact layout's to those of a working build of the
+same commit in another folder. `runs/signoff.csv` holds the four names. Commits after 6db2a80
+change documents, pictures and run records only. The records are
+`runs/r18_compact_feasibility.rst` and `runs/r19_compact_closure.rst`.
+
+Which commit and make target build which layout: `make signoff` builds the base layout
+(`build/`) and signs it off with `signoff/ffe_1g2.toml` and `signoff/ffe.toml`; `make signoff
+OUTLINE=compact` builds the compact layout (`build/compact/`) and signs it off with
+`signoff/ffe_compact_1g2.toml` and `signoff/ffe_compact.toml`; `make signoff-all` does both.
+Release 1.4 is 6db2a80 (both layouts), and the base layout of 6db2a80 is Release 1.3's.
+
+![Placed compact layout of Release 1.4 with its standard cells in grey: the same arrangement as the base layout on a 265.0 x 198.7 um core, bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the 24 um APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the 30.7 um centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/compact_placed.png)
 
 **Release 1.3** adds the 1.2 GHz grade (clk 833 ps) as an all-layer revision. Its commit is
 a4597ac. A whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a4597ac with
@@ -52,6 +85,34 @@ commit rebuilds that release with `make signoff`.
 The specification is in `doc/` (the plan with floorplan, clocking, power recovery and spare
 cells, the interface, the design review and the integration notes), the run records in
 `runs/`.
+
+## What changed in Release 1.4
+
+* A compact derivative of the layout (integration notes, Outline): the same netlist, pin edges,
+  bands and function on a die of 270.864 x 203.040 um. `OUTLINE=compact` selects its settings
+  (`flow/outline_compact.tcl`: outline, 24 um APB and scan gap, feed phase, spare grid, 61% fit
+  stop) and its own build folder, `build/compact/`; synthesis is shared. The base layout's
+  settings are unchanged, and its final database rebuilds identical to Release 1.3's.
+* Feasibility (`runs/r18_compact_feasibility.rst`): two floorplans at global route and routed,
+  judged by overflow, congestion maps (`scripts/congestion_map.tcl`), placed slack per path
+  class (`scripts/endpoint_slacks.tcl` with `scripts/path_classes.py`), the tree's estimate
+  and a drop run at the 833 ps SRAM powers. The APB gap was narrowed rather than the stack
+  raised, and widened from 20 to 24 um after the 20 um gap's congestion detoured clock nets.
+* The feed phase is agreed with the chip (VDD at core x0 + 8.8 + 30k um, VSS at x0 + 23.8 +
+  30k um), so the export buffer stack lies 12.05 um from its VDD column with VSS over it.
+* Sign-off files: `signoff/ffe_block.toml` keeps what both layouts share, and each layout has
+  its own file of paths (`signoff/ffe_layout.toml`, `signoff/ffe_compact_layout.toml`) and of
+  feed points (`signoff/ffe_power.toml`, `signoff/ffe_compact_power.toml`). The derivative's
+  locked limits (`signoff/ffe_compact.limits.toml`, `signoff/ffe_compact_1g2.limits.toml`) are
+  included by its two configurations.
+* Every outline keeps 48 spare clusters; the floorplan and scan check judges the room in front
+  of the stack with the halos, the feed points against the grid and sign-off's sources, and
+  the stack's offset, each with a case that fails (`tests/cases/floorplan_compact`).
+* Closure at 833 ps (`runs/r19_compact_closure.rst`) met every job target on the first route of
+  the chosen outline. The design review's rows C1 to C4, and integration notes for both
+  layouts.
+* CI builds the derivative's floorplan and placement and runs its floorplan check beside the
+  base's. `make signoff-all` builds and signs off both layouts.
 
 ## What changed in Release 1.3
 
@@ -124,8 +185,10 @@ all-layer revision with the tests that it lacked (`tb/README.rst`, Mutant surviv
 
 ## Targets and results
 
-Figures from the sign-off of Release 1.3 (release build of a4597ac) and the project's own checks in the same run.
-One layout serves both grades; the 943 ps checks of timing are looser than the 833 ps ones. The
+### Base layout (Release 1.3)
+
+Figures from the sign-off of Release 1.3 (release build of a4597ac) and the project's own checks
+in the same run; the base layout of Release 1.4 is identical to it. One layout serves both grades; the 943 ps checks of timing are looser than the 833 ps ones. The
 rows from "setup at SS, func, at least" on are the job's own targets; the others are the
 specification's.
 
@@ -174,6 +237,62 @@ specification's.
 Power at the workload, with the SRAMs at their stated figures, is 91.2 mW at 833 ps (72.8 mW
 SRAMs) and 80.5 mW at 943 ps (64.2 mW SRAMs).
 
+### Compact layout (Release 1.4)
+
+Figures from the sign-off of Release 1.4 (release build of 6db2a80) and the project's own
+checks in the same run, for the compact layout. Rows from "setup at SS, func, at least" on are
+the job's own targets (Release 1.3's); the others are the specification's, with the die area
+at most the chip's 55,000 um2.
+
+1.2 GHz grade, `signoff/ffe_compact_1g2.toml`:
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 833 ps | no negative slack | +42.2 ps (func), +246.1 ps (shift) | met |
+| hold at SS and FF, both modes | no negative slack | +29.1 ps (SS), +10.8 ps (FF) | met |
+| crossings between clk and pclk | bounded at 0.833 ns | 0.833 ns, sign-off sdc | met |
+| port budgets (425 ps descriptors, 470 ps export, 4 ns APB and shift) | absolute, as stated | in the constraints; sign-off sdc and slack pass | met |
+| clk insertion delay, every sink, SS and FF | at most 350 ps | 314.8 ps (SS), 219.9 ps (FF), project's check | met |
+| clk skew, registers, spare flops and SRAM clock pins | at most 80 ps | 68.7 ps (SS), 51.7 ps (FF), project's check | met |
+| clock-pin slew at TT | at most 60 ps | 39.7 ps, sign-off clocks | met |
+| SLVT share of instances | at most 28% | 7.4% (6.1% in the base layout) | met |
+| static IR drop per rail, SRAM powers scaled by 1.20/1.06 | at most 3% | 2.55% VDD (17.8 mV, lowest export buffer macro), 1.58% VSS (south-west clock gap); estimate | met |
+| descriptor rate, 64-byte frames, uniform slots | at least 0.6 per clock | 0.888 | met |
+| end descriptor to first export beat | at most 8 clocks | 7 | met |
+| die area, the chip's place for each engine | at most 55,000 um2 | 54,996.2 um2 (270.864 x 203.040 um) | met |
+| geometry above M7 in the GDS | none | none | met |
+| placed cells | about 50,000 (estimate) | 42,102, of them 576 spares and ties and 619 hold delay cells | -- |
+| setup at SS, func, at least | +20 ps | +42.2 ps | met |
+| hold at FF, both modes, at least | +10 ps | +10.8 ps | met |
+| hold delay cells | at most 1.2 times the need for 10 ps | 619 against 615 (1.01), `make hold-report` | met |
+| clk insertion at SS, every sink | at most 320 ps | 314.8 ps, project's check | met |
+| clk skew, every sink | at most 80 ps | 68.7 ps, project's check | met |
+| flow against sign-off, FF hold and SS setup | within 1 ps | 0.15 ps and 0.2 ps | met |
+| fit at the floorplan, with the spares | at most 61% (the derivative's stop) | 59.55% | met |
+| port registers from the mean clock arrival | within 37.2 ps (sign-off's bar 41.65 ps) | 18.4 ps at SS, 18.7 ps at FF | met |
+| standard-cell power at the workload, TT, 833 ps | at most 25.5 mW | 18.48 mW (clock network 6.79, sequential 6.74, combinational 4.95) | met |
+| timing views against the block's own timing, every port, SS setup and FF hold, both modes | none optimistic, none over 15 ps pessimistic | 0.05 to 6.60 ps pessimistic, `make try-views OUTLINE=compact` | met |
+
+1.06 GHz grade, `signoff/ffe_compact.toml` (same layout; rows that do not depend on the period are as above):
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| setup at SS, 943 ps | no negative slack | +152.2 ps (func), +356.1 ps (shift) | met |
+| hold at SS and FF, both modes | no negative slack | +29.1 ps (SS), +10.8 ps (FF) | met |
+| crossings between clk and pclk | bounded at 0.943 ns | 0.943 ns | met |
+| static IR drop per rail, stated SRAM powers | at most 3% | 2.25% VDD (15.7 mV), 1.39% VSS; estimate | met |
+| descriptor rate / end-to-header latency | at least 0.6 / at most 8 clocks | 0.888 / 7 | met |
+| die area | at most 55,000 um2 | 54,996.2 um2 | met |
+| port registers from the mean clock arrival | sign-off's bar 47.15 ps | 18.4 ps | met |
+| setup at SS, func (Release 1.2's own target) | at least +40 ps | +152.2 ps | met |
+| hold at FF, both modes (Release 1.2's own target) | at least +10 ps | +10.8 ps | met |
+| standard-cell power at the workload, TT, 943 ps | at most 22.5 mW | 16.34 mW (clock network 6.01, sequential 5.95, combinational 4.38) | met |
+
+Power at the workload is 91.5 mW at 833 ps (73.0 mW SRAMs) and 80.8 mW at 943 ps (64.4 mW
+SRAMs).
+
+![Routed compact layout of Release 1.4: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge above it, the logic in the 30.7 um centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/compact_routed.png)
+
 ![Routed layout of Release 1.3: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge, the logic in the centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/routed.png)
 
 ## What is closed and what is open
@@ -196,8 +315,29 @@ the configuration; the feasibility record; the RTL changes at the causes (`exp_r
 the counters' prefix network), the RTL and its netlist proved equal to Release 1.2.1's RTL; closure at 833
 ps with every job target met; power and IR at both grades; views of the new layout passing
 `make try-views`; the review rows S1 to S4; sign-off of one layout with both configurations.
+For Release 1.4: the derivative's locked limits and its two configurations, with the sign-off
+files split by layout and each layout's own feed points; the outline setting and the base
+layout rebuilt identical to Release 1.3's; the feasibility record of two floorplans; the
+floorplan, grid and spares of the compact outline with the floorplan check's new rules; closure
+at 833 ps with every job target met; power and IR at both grades; views of the compact layout
+passing `make try-views`; the review rows C1 to C4; sign-off of both layouts at both grades;
+CI with both layouts.
 
 Open, and the weaknesses known:
+
+* The compact layout's clk insertion keeps 5.2 ps of the 320 ps target. Its tree has 25% more
+  buffers and 19% more wire than the base's at the same sinks, and the cause is not isolated
+  (`runs/r19_compact_closure.rst`). At a 20 um APB gap it missed (323.5 ps, skew 84.2 ps), so
+  a change of netlist or placement should be judged at the final clock check.
+* The compact layout's SLVT share is 7.4% (6.1% in the base), the rise on the export side
+  (output stage, buffer writes, gather registers), whose room at the north band's east end and
+  in front of the stack is smaller. The 31.6 um at the north band's west end stays empty; moving
+  the descriptor gap west to share it was not tried in the chosen outline.
+* Each floorplan sketch was laid out once, and the congestion maps come from OpenROAD's router,
+  not the layout tool's, which reported no overflow for either.
+* The metal-only ECO targets take `OUTLINE` but have been run on the base layout only.
+* `flow/outline_compact_raised.tcl` (the second sketch) is kept for its record only: it has no
+  feed-point file of its own, so its floorplan check fails on the missing file.
 
 * The bank's read stage (state macro to `compute_lead`) is unchanged: four structures gained no
   more than the spread between netlists, and placement repair closes it with SLVT cells. The
@@ -256,19 +396,27 @@ It runs two groups side by side. One holds the project's own checks (`pytest` on
 model and on the check scripts' cases, the clock-gate check on the RTL and on its patched
 cases, `make gate-check` and `make gate-check-cases`, and the bench's failing copies, `make
 bench-fail-cases`) and `signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutants`.
-The other holds synthesis and the layout through the spare cells at the 1.2 GHz grade, the
-equivalence of the synthesized and the placed netlists with the RTL, the early sign-off on the
-placed design with `signoff/ffe_1g2.toml`, and the floorplan and scan check. On a clean clone of
-b948439 with an empty home folder it took 4 minutes 7 seconds (5 minutes 30 seconds in Release
-1.2.1, with the groups one after the other).
+The other holds synthesis and then, side by side, the base layout through the spare cells at
+the 1.2 GHz grade with the equivalence of the synthesized and the placed netlists with the RTL,
+the early sign-off on the placed design with `signoff/ffe_1g2.toml` and the floorplan and scan
+check, and the compact layout through the spare cells with its floorplan and scan check. On a
+clean clone of a2aaf5e with an empty home folder it took 4 minutes 35 seconds, with a sign-off
+run of another build sharing the machine (4 minutes 7 seconds in Release 1.3, with the base
+layout only).
 
-`make signoff` rebuilds everything from synthesis to GDS at the 1.2 GHz grade's constraints,
+`OUTLINE=compact` on any layout target (`make place`, `route`, `gds`, `check-floorplan`,
+`check-layout`, `hold-report`, `handoff`, `try-views`, `picture`, `signoff`) takes the compact
+layout, in `build/compact/`; without it the target takes the base layout. `make signoff`
+rebuilds everything from synthesis to GDS at the 1.2 GHz grade's constraints,
 runs the project's own checks (floorplan and scan, clock tree with the 320 ps target, SLVT
 share, top layer, scan shift, control outputs, the hold report with its 1.2 bound, the
 clock-gate check and its cases, the bench's failing copies, the bank proofs and `make
 rtl-equal`), writes the hand-off views (`make handoff`), reads them back (`make try-views`) and
-runs sign-off with both configurations, `signoff/ffe_1g2.toml` and then `signoff/ffe.toml`. On
-this machine's 15 cores that took 61 minutes for Release 1.3. `make rtl-equal` proves the RTL and the
+runs sign-off with both configurations of the layout, `signoff/ffe_1g2.toml` and then
+`signoff/ffe.toml` (or `signoff/ffe_compact_1g2.toml` and `signoff/ffe_compact.toml`). On
+this machine's 15 cores that took 61 minutes for Release 1.3. `make signoff-all` builds both
+layouts side by side after synthesis and signs off each, the checks of the RTL and bench with
+the base layout only: 109 minutes for Release 1.4, with other runs sharing the machine. `make rtl-equal` proves the RTL and the
 synthesized netlist equal to Release 1.2.1's RTL, register by register, and needs the
 repository's history. `make hold-report` breaks the hold delay cells down by class,
 `make try-views` reads the hand-off views back as a user would, `make bank-proofs` proves
