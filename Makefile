@@ -24,11 +24,22 @@ LAYOUT_BUILD := $(BUILD)
 OUTLINE_FILES :=
 SIGNOFF_CONFIGS := signoff/ffe_1g2.toml signoff/ffe.toml
 POWER_SOURCES := signoff/ffe_power.toml
+PIN_REFERENCE :=
+CLOCK_INSERTION_TARGET ?= 320
+CLOCK_REGISTER_SPREAD_TARGET ?=
+HOLD_CELL_MAX ?=
+SLVT_SHARE_TARGET ?=
 else
 LAYOUT_BUILD := $(BUILD)/$(OUTLINE)
 OUTLINE_FILES := flow/outline_$(OUTLINE).tcl
 SIGNOFF_CONFIGS := signoff/ffe_$(OUTLINE)_1g2.toml signoff/ffe_$(OUTLINE).toml
 POWER_SOURCES := signoff/ffe_$(OUTLINE)_power.toml
+PIN_REFERENCE := $(wildcard signoff/ffe_$(OUTLINE)_interface.json)
+# The derivative's own clock and hold targets, tighter than the base's
+CLOCK_INSERTION_TARGET ?= 300
+CLOCK_REGISTER_SPREAD_TARGET ?= 35.0
+HOLD_CELL_MAX ?= 700
+SLVT_SHARE_TARGET ?= 7.4
 endif
 export OUTLINE
 DFT_DIR := $(LAYOUT_BUILD)/dft
@@ -84,7 +95,8 @@ $(MACRO_VIEWS) &: $(SUM_DIR)/views.sum
 	$(PYTHON) scripts/derive_macro_views.py --out $(VIEWS_DIR)
 
 # Layout stages, each reading the checkpoint of the one before
-$(eval $(call layout_inputs,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/ffe.v $(LAYOUT_VIEWS)))
+$(eval $(call layout_inputs,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/ffe.v $(LAYOUT_VIEWS) \
+  $(if $(PIN_REFERENCE),scripts/check_interface.py $(PIN_REFERENCE))))
 $(LAYOUT_SUM_DIR)/floorplan.sum: $(SYNTH_DIR)/ffe.v $(STACK_LEF) $(MACRO_VIEWS)
 $(PNR_DIR)/floorplan.odb: $(LAYOUT_SUM_DIR)/floorplan.sum
 	@mkdir -p $(PNR_DIR)
@@ -168,17 +180,17 @@ gds: $(FINAL_DIR)/ffe.gds
 
 # The project's own layout checks: clock tree in both modes, SLVT share. The
 # insertion target of Release 1.2 (320 ps) is tighter than the specification's
-# 350 ps, which it implies.
+# 350 ps, which it implies. The compact layout's own targets (300 ps, and its
+# registers within 35.0 ps at SS) are set with the outline above.
 LAYOUT_CHECK_DIR ?= $(FINAL_DIR)
-CLOCK_INSERTION_TARGET ?= 320
 check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 	@status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) LAYOUT=$(abspath $(LAYOUT_CHECK_DIR))/ffe.odb SDC_FILE=$(abspath .)/$$sdc \
-	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_TARGET) $(PNR_CMD) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_TARGET) CLOCK_REGISTER_SPREAD_LIMIT=$(CLOCK_REGISTER_SPREAD_TARGET) $(PNR_CMD) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
 	  grep -E '^(mode|ffe_|FAIL|PASS|clock slew|ERROR)' $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log; \
 	done; \
-	$(PYTHON) scripts/check_slvt.py $(LAYOUT_CHECK_DIR)/ffe.def || status=1; \
+	$(PYTHON) scripts/check_slvt.py $(LAYOUT_CHECK_DIR)/ffe.def $(if $(SLVT_SHARE_TARGET),--limit $(SLVT_SHARE_TARGET)) || status=1; \
 	exit $$status
 
 # Hold delay cells of the final layout by endpoint class, mode and corner, and the
@@ -196,6 +208,7 @@ hold-report: $(FINAL_DIR)/ffe.odb
 	    || { tail -20 $(HOLD_DIR)/$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
 	$(PYTHON) scripts/hold_breakdown.py $(HOLD_DIR) --hold-margin $(HOLD_MARGIN) --max-ratio $(HOLD_CELL_RATIO) \
+	  $(if $(HOLD_CELL_MAX),--max-cells $(HOLD_CELL_MAX)) \
 	  --json $(HOLD_DIR)/breakdown.json \
 	  > $(HOLD_DIR)/breakdown.txt; status=$$?; cat $(HOLD_DIR)/breakdown.txt; exit $$status
 	@cat $(HOLD_DIR)/func_worst.txt $(HOLD_DIR)/shift_worst.txt
@@ -568,6 +581,15 @@ check-floorplan: $(PNR_DIR)/spares.odb
 	$(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(OUTLINE_FILES)) --floorplan $(PNR_DIR)/floorplan.def \
 	  --placed $(PNR_DIR)/spares.def --chains $(PNR_DIR)/scan_chains.json --power-sources $(POWER_SOURCES) \
 	  $(if $(wildcard $(FINAL_DIR)/ffe.def),--final $(FINAL_DIR)/ffe.def)
+
+# The chip's view of the final layout against the one released with Release 1.4: die area,
+# every pin and the feed points of the grid and of sign-off. It reads the layout as it
+# stands and builds nothing, so it fails on a build folder without a final layout.
+INTERFACE_REFERENCE := $(patsubst %_power.toml,%_interface.json,$(POWER_SOURCES))
+.PHONY: check-interface
+check-interface:
+	$(PYTHON) scripts/check_interface.py compare --reference $(INTERFACE_REFERENCE) --def $(FINAL_DIR)/ffe.def \
+	  --feed-points $(PNR_DIR)/feed_points.json --power-sources $(POWER_SOURCES)
 
 # Sign-off of constraints and taps on the placed design, and of the bench
 early: $(PNR_DIR)/place_global.odb

@@ -130,6 +130,9 @@ set north_x [expr {($x0 + $x1) / 2 - $desc_gap / 2 - $group_width + $desc_gap_sh
 set north_x [expr {$x0 + round(($north_x - $x0) / $site_width) * $site_width}]
 set desc_span [list [expr {$north_x + $group_width}] [expr {$north_x + $group_width + $desc_gap}]]
 set north_end [expr {$north_x + $band_width + $desc_gap}]
+# The lower group may stand further west, widening the gap; the pins keep
+# desc_span
+set north_lower_x [expr {$north_x - round($north_lower_shift / $site_width) * $site_width}]
 
 # South band, bank 1, east of the clock gap
 set south_x [expr {$x0 + $clock_gap}]
@@ -151,7 +154,7 @@ if {[beside_stack $y0 [expr {$y0 + $vector_height}]]} {
   set south_east_room [expr {$stack_x - $south_end - 2 * $macro_halo}]
 }
 set rooms [dict create \
-  "north band, west end" [expr {$north_x - $x0}] \
+  "north band, west end" [expr {$north_lower_x - $x0}] \
   "north band, east end" $north_east_room \
   "south band, east end" $south_east_room]
 dict for {place room} $rooms {
@@ -179,9 +182,10 @@ proc put_group {vectors x y} {
 # pins facing the gap), upper group. The column's gap between its macros
 # takes it past the band's inner edge, so the macro at the core edge keeps
 # the band's place.
-foreach bank {0 1} x [list $north_x $south_x] gap [list $desc_gap $apb_gap] {
+foreach bank {0 1} x [list $north_x $south_x] gap [list $desc_gap $apb_gap] \
+    lower_x [list $north_lower_x $south_x] {
   set y [expr {$bank == 0 ? $y1 - $vector_height : $y0}]
-  put_group [dict get $vector_macros "$bank lower"] $x $y
+  put_group [dict get $vector_macros "$bank lower"] $lower_x $y
   set x [expr {$x + $group_width + $gap}]
   set state_y [expr {$bank == 0 ? $y - $state_gap : $y}]
   put_macro [dict get $state_macros $bank lower] $x $state_y R0
@@ -265,7 +269,29 @@ foreach {edge span patterns} $pin_regions {
   }
   set_io_pin_constraint -pin_names [port_names $patterns] -region $edge:[edge_span {*}$span]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_reference eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  set pin_count 0
+  foreach line [split [exec python3 $repo_dir/scripts/check_interface.py pins \
+      --reference [file join $repo_dir $pin_reference]] "\n"] {
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $pin_reference is not a port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr pin_count
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no pin in $pin_reference"
+    }
+  }
+  puts "pins: $pin_count placed from $pin_reference"
+}
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -310,7 +336,7 @@ write_report floorplan [list \
   [format "cell_area_um2 %.1f" $cell_area] \
   [format "macro_area_um2 %.1f" $macro_area] \
   [format "utilization %.4f" $used] \
-  [format "north_band_um %.3f %.3f" $north_x $north_end] \
+  [format "north_band_um %.3f %.3f" $north_lower_x $north_end] \
   [format "desc_gap_um %.3f %.3f" {*}$desc_span] \
   [format "south_band_um %.3f %.3f" $south_x $south_end] \
   [format "apb_gap_um %.3f %.3f" {*}$apb_span] \

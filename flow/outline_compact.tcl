@@ -24,6 +24,9 @@ set core_utilization_max 0.61
 # take 11.3 um at two M5 tracks apiece.
 set apb_gap 24.0
 
+# Pins as Release 1.4 gave them to the chip
+set pin_reference signoff/ffe_compact_interface.json
+
 # Power grid
 # Feed phase agreed with the chip floorplan: VDD at core x0 + 8.8 + k x 30 um
 # and VSS at core x0 + 23.8 + k x 30 um, so the buffer stack (x0 + 256.67 to

@@ -68,6 +68,11 @@ set pin_channel 12.0
 set desc_gap 20.0
 # Shift of the descriptor gap east of the core's middle
 set desc_gap_shift 0.0
+# Shift of the north band's lower group west of its place beside the
+# descriptor gap: the gap between the group and the state column widens by as
+# much, while the gap's pins keep their span. The band's west end keeps the
+# rest, at least band_room_min.
+set north_lower_shift 0.0
 # South band, from the west: clock gap, lower group, APB gap, state column and
 # upper group, 14 + 90.88 + 32 + 107.6 = 244.5 um. The 32.6 um left in front
 # of the buffer stack keeps its west-facing pins open to the export logic.
@@ -102,6 +107,9 @@ set pin_keep 3.0
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_margin 1.0
+# Pins of a released outline are placed as the chip took them: the signal pins
+# of this reference (written by scripts/check_interface.py), with no pin placement
+set pin_reference ""
 
 # Taps, at the kit's distance
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -213,6 +221,13 @@ set clock_ndr clock_double_space
 # Registers behind a clock gate are split into groups of this size by
 # place, each with its own copy of the gate, sized to drive the group.
 set clock_gate_group 28
+# With 1, a gate's registers are first parted by floorplan region (the centre
+# band, or the room between two macros of a band), and only then into place
+# groups, so that no group reaches round a macro.
+set clock_gate_regions 0
+# Copies that the tree builder sized down to one of these take the copy size
+# back after the tree
+set copy_sizes_restored {}
 # The copies are SLVT like the tree's buffers: a copy is the last stage of
 # every gated register's clock path (39 ps into 28 registers in RVT at SS).
 set clock_gate_copy_cell ICGx8DC_ASAP7_75t_SL
@@ -234,6 +249,13 @@ set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 set port_registers {u_ingress.* u_export.out_* u_export.done_q* rst_sync*}
 set port_register_window 8
 set port_tap_levels 2
+# A leaf outside the window may first take one of these sizes for its own
+# buffer; with leaf_balance_all, every leaf of registers is judged so, not
+# only those of port registers
+set leaf_resize_cells {}
+set leaf_balance_all 0
+# With leaf_balance_all, a gate copy's leaf may take one of these sizes
+set copy_resize_cells {}
 # Setup slack kept in hand at the tree for the wires to come: with none, the
 # worst path lost 78 ps on global routes and missed by 36 ps.
 set setup_margin 30
