@@ -5,6 +5,8 @@ source [file join [file dirname [file normalize [info script]]] .. flow common.t
 set clock_name clk
 set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 350]
 set skew_limit [setting_from_env CLOCK_SKEW_LIMIT 80]
+# Spread of the registers' arrivals alone at the slow corner; empty: not judged
+set spread_limit [setting_from_env CLOCK_REGISTER_SPREAD_LIMIT ""]
 set layout [setting_from_env LAYOUT ""]
 set mode [setting_from_env CLOCK_CHECK_MODE [file rootname [file tail $sdc_file]]]
 
@@ -190,6 +192,23 @@ foreach corner $timing_corners {
   }
   puts [format "%s %s insertion %.1f ps at %s" $mode $corner $latest $latest_pin]
   puts [format "%s %s skew %.1f ps, earliest %.1f ps at %s" $mode $corner $skew $earliest $earliest_pin]
+  if {[dict exists $kinds registers]} {
+    set times [dict get $kinds registers]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "%s %s register spread %.1f ps" $mode $corner $spread]
+    if {$spread_limit ne "" && $corner eq [lindex $timing_corners 0] && $spread > $spread_limit} {
+      puts [format "FAIL %s %s: register spread %.1f ps over %s ps" $mode $corner $spread $spread_limit]
+      incr failures
+    }
+  } elseif {$spread_limit ne ""} {
+    puts "FAIL $mode $corner: no register sinks to judge the spread by"
+    incr failures
+  }
+  if {[dict exists $kinds macros]} {
+    set times [dict get $kinds macros]
+    puts [format "%s %s macro lead %.1f to %.1f ps before the latest register" $mode $corner \
+      [expr {$latest - [tcl::mathfunc::max {*}$times]}] [expr {$latest - [tcl::mathfunc::min {*}$times]}]]
+  }
   if {$latest > $insertion_limit} {
     puts [format "FAIL %s %s: insertion %.1f ps over %s ps" $mode $corner $latest $insertion_limit]
     incr failures
@@ -231,5 +250,5 @@ if {$failures > 0} {
   puts "FAIL: $failures findings in mode $mode"
   exit 1
 }
-puts "PASS: $clock_name within $insertion_limit ps of insertion and $skew_limit ps of skew in mode $mode"
+puts "PASS: $clock_name within $insertion_limit ps of insertion and $skew_limit ps of skew in mode $mode[expr {$spread_limit eq "" ? "" : ", registers within $spread_limit ps at [lindex $timing_corners 0]"}]"
 exit 0

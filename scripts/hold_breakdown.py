@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--hold-margin", type=float, required=True, help="the hold margin judged (ps)")
     parser.add_argument("--max-ratio", type=float,
                         help="fail when the delay cells outnumber those needed for the margin by more than this")
+    parser.add_argument("--max-cells", type=int, help="fail when there are more delay cells than this")
     parser.add_argument("--json", type=Path, help="write the figures here as well")
     args = parser.parse_args()
 
@@ -305,9 +306,15 @@ def main():
     figures["margin_only"] = {f"{c}_{m}_{k}": v for (c, m, k), v in margin_only.items()}
     if args.json:
         args.json.write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
+    failed = False
     if args.max_ratio is not None and total > 0 and ratio > args.max_ratio:
         print(f"FAIL: {total} delay cells, {ratio:.2f} times the {len(for_margin)} needed for "
               f"{args.hold_margin:g} ps, over {args.max_ratio:g}")
+        failed = True
+    if args.max_cells is not None and total > args.max_cells:
+        print(f"FAIL: {total} delay cells, over {args.max_cells}")
+        failed = True
+    if failed:
         sys.exit(1)
 
 

@@ -19,8 +19,9 @@ done
 passed=0
 failed=0
 expect() {
-  local code=$1 layout=$2 sdc=$3
-  LAYOUT=$layout SDC_FILE=$sdc CLOCK_CHECK_MODE=case $pnr scripts/check_clock_tree.tcl >"$out/last.log" 2>&1
+  local code=$1 layout=$2 sdc=$3 spread=${4:-}
+  LAYOUT=$layout SDC_FILE=$sdc CLOCK_CHECK_MODE=case CLOCK_REGISTER_SPREAD_LIMIT=$spread \
+    $pnr scripts/check_clock_tree.tcl >"$out/last.log" 2>&1
   local got=$?
   if [ "$got" -eq "$code" ]; then
     passed=$((passed + 1))
@@ -35,6 +36,9 @@ expect() {
 expect 1 "$out/skewed.odb" $cases/pair.sdc
 expect 0 "$out/balanced.odb" $cases/pair.sdc
 expect 1 "$out/balanced.odb" $cases/pair_slew.sdc
+# The balanced pair's registers part by 0.1 ps at SS
+expect 0 "$out/balanced.odb" $cases/pair.sdc 5
+expect 1 "$out/balanced.odb" $cases/pair.sdc 0.01
 expect 2 "$out/missing.odb" $cases/pair.sdc
 expect 2 "$out/balanced.odb" $cases/missing.sdc
 

@@ -50,5 +50,18 @@ else
   sed 's/^/     /' "$out/ratio.log" | tail -3
 fi
 
+# More delay cells than a bound on their number
+python3 scripts/hold_breakdown.py $cases/good --modes func --corners ss,ff --hold-margin 6 --max-cells 2 \
+  >"$out/count.log" 2>&1
+got=$?
+if [ "$got" -eq 1 ] && grep -q "^FAIL: 3 delay cells, over 2$" "$out/count.log"; then
+  passed=$((passed + 1))
+  echo "ok   exit 1: count over its bound"
+else
+  failed=$((failed + 1))
+  echo "FAIL exit $got, expected 1 with the count's finding: count"
+  sed 's/^/     /' "$out/count.log" | tail -3
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
