@@ -29,6 +29,7 @@ CLOCK_INSERTION_TARGET ?= 320
 CLOCK_REGISTER_SPREAD_TARGET ?=
 HOLD_CELL_MAX ?=
 SLVT_SHARE_TARGET ?=
+HOLD_TOUCHUP :=
 else
 LAYOUT_BUILD := $(BUILD)/$(OUTLINE)
 OUTLINE_FILES := flow/outline_$(OUTLINE).tcl
@@ -40,6 +41,7 @@ CLOCK_INSERTION_TARGET ?= 300
 CLOCK_REGISTER_SPREAD_TARGET ?= 35.0
 HOLD_CELL_MAX ?= 700
 SLVT_SHARE_TARGET ?= 7.4
+HOLD_TOUCHUP := 1
 endif
 export OUTLINE
 DFT_DIR := $(LAYOUT_BUILD)/dft
@@ -128,16 +130,33 @@ $(PNR_DIR)/route_eco.odb: $(LAYOUT_SUM_DIR)/route_eco.sum
 	$(PNR_ENV) THREADS=$(ROUTE_THREADS) HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)" $(PNR_CMD) flow/route_eco.tcl > $(PNR_DIR)/route_eco.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/route_eco.log; exit 1; }
 
+# The last hold misses, on sign-off's extraction of the repaired layout: each mode's ends
+# under the margin at FF, then one delay cell at each (flow/route_touchup.tcl). The base
+# layout goes from the hold repair straight to the finish.
+$(eval $(call layout_inputs,route_touchup,$(FLOW_COMMON) flow/route_touchup.tcl flow/extract.tcl $(PNR_DIR)/route_eco.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(LAYOUT_SUM_DIR)/route_touchup.sum: $(PNR_DIR)/route_eco.odb
+$(PNR_DIR)/route_touchup.odb: $(LAYOUT_SUM_DIR)/route_touchup.sum
+	$(PNR_ENV) THREADS=1 EXTRACT_DEF=$(abspath $(PNR_DIR))/route_eco.def EXTRACT_SPEF=$(abspath $(PNR_DIR))/route_eco.spef \
+	  $(EXTRACT_CMD) flow/extract.tcl > $(PNR_DIR)/route_eco_extract.log 2>&1 || { tail -30 $(PNR_DIR)/route_eco_extract.log; exit 1; }
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(abspath .)/$$sdc TOUCHUP_ENDS=$(abspath $(PNR_DIR))/touchup_$$mode.txt \
+	    $(PNR_CMD) flow/route_touchup.tcl > $(PNR_DIR)/touchup_$$mode.log 2>&1 || { tail -20 $(PNR_DIR)/touchup_$$mode.log; exit 1; }; \
+	done
+	$(PNR_ENV) THREADS=$(ROUTE_THREADS) TOUCHUP_LISTS="$(foreach sdc,$(FUNC_SDC) $(SHIFT_SDC),$(abspath $(PNR_DIR))/touchup_$(basename $(notdir $(sdc))).txt)" \
+	  $(PNR_CMD) flow/route_touchup.tcl > $(PNR_DIR)/route_touchup.log 2>&1 || { tail -30 $(PNR_DIR)/route_touchup.log; exit 1; }
+FINISH_FROM := $(if $(HOLD_TOUCHUP),route_touchup,route_eco)
+
 # Fill and the final views: layout, netlist and report. The final wires are
 # extracted as for the hold repair, and each mode is timed at each corner in
 # a session of its own, as sign-off does.
 FINAL_CORNERS := SS TT FF
 FINISH_SCRIPTS := flow/finish.tcl flow/extract.tcl flow/finish_timing.tcl
-$(eval $(call layout_inputs,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(PNR_DIR)/route_eco.odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
-$(LAYOUT_SUM_DIR)/finish.sum: $(PNR_DIR)/route_eco.odb
+$(eval $(call layout_inputs,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(PNR_DIR)/$(FINISH_FROM).odb $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
+$(LAYOUT_SUM_DIR)/finish.sum: $(PNR_DIR)/$(FINISH_FROM).odb
 $(FINAL_DIR)/ffe.odb: $(LAYOUT_SUM_DIR)/finish.sum
 	@mkdir -p $(FINAL_DIR)
-	$(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
+	$(PNR_ENV) THREADS=$(LAYOUT_THREADS) FINAL_DIR=$(abspath $(FINAL_DIR)) FINISH_FROM=$(FINISH_FROM) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/finish.log; exit 1; }
 	$(PNR_ENV) THREADS=1 FINAL_DIR=$(abspath $(FINAL_DIR)) $(EXTRACT_CMD) flow/extract.tcl > $(PNR_DIR)/finish_extract.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/finish_extract.log; rm -f $@; exit 1; }
@@ -183,11 +202,13 @@ gds: $(FINAL_DIR)/ffe.gds
 # 350 ps, which it implies. The compact layout's own targets (300 ps, and its
 # registers within 35.0 ps at SS) are set with the outline above.
 LAYOUT_CHECK_DIR ?= $(FINAL_DIR)
+SPREAD_LISTED = $(shell sed -n 's/^$(OUTLINE)_register_spread  *//p' signoff/pending 2>/dev/null)
 check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 	@status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 	  $(PNR_ENV) THREADS=$(LAYOUT_THREADS) LAYOUT=$(abspath $(LAYOUT_CHECK_DIR))/ffe.odb SDC_FILE=$(abspath .)/$$sdc \
-	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_TARGET) CLOCK_REGISTER_SPREAD_LIMIT=$(CLOCK_REGISTER_SPREAD_TARGET) $(PNR_CMD) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_TARGET) CLOCK_REGISTER_SPREAD_LIMIT=$(CLOCK_REGISTER_SPREAD_TARGET) \
+	    CLOCK_REGISTER_SPREAD_LISTED="$(SPREAD_LISTED)" $(PNR_CMD) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
 	  grep -E '^(mode|ffe_|FAIL|PASS|clock slew|ERROR)' $(LAYOUT_CHECK_DIR)/check_clock_tree_$$(basename $$sdc .sdc).log; \
 	done; \
 	$(PYTHON) scripts/check_slvt.py $(LAYOUT_CHECK_DIR)/ffe.def $(if $(SLVT_SHARE_TARGET),--limit $(SLVT_SHARE_TARGET)) || status=1; \

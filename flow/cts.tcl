@@ -46,6 +46,93 @@ proc split_by_place {points groups} {
     [split_by_place [lrange $sorted $cut end] [expr {$groups - $first}]]]
 }
 
+# Floorplan region of a point: the centre band, or the room between the two
+# nearest macros of the band whose rows it shares. Macros that reach across
+# the centre band (the export stack at the east edge) part no band.
+set region_mid [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set region_core [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]]
+set band_macros {south {} north {}}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box yMax] < $region_mid} {
+    dict lappend band_macros south $extent
+  } elseif {[$box yMin] > $region_mid} {
+    dict lappend band_macros north $extent
+  }
+}
+proc region_of {point} {
+  global band_macros region_core
+  lassign $point x y
+  dict for {band macros} $band_macros {
+    set left [lindex $region_core 0]
+    set right [lindex $region_core 1]
+    set inside 0
+    foreach extent $macros {
+      lassign $extent x0 y0 x1 y1
+      if {$y < $y0 || $y > $y1} {
+        continue
+      }
+      set inside 1
+      if {$x1 <= $x} {
+        set left [expr {max($left, $x1)}]
+      } elseif {$x0 >= $x} {
+        set right [expr {min($right, $x0)}]
+      }
+    }
+    if {$inside} {
+      return "$band $left $right"
+    }
+  }
+  return centre
+}
+proc split_by_region {points} {
+  global clock_gate_group clock_gate_region_min
+  set regions [dict create]
+  foreach point $points {
+    dict lappend regions [region_of $point] $point
+  }
+  set groups {}
+  set strays {}
+  foreach region [lsort [dict keys $regions]] {
+    set members [dict get $regions $region]
+    if {[llength $members] < $clock_gate_region_min} {
+      set strays [concat $strays $members]
+      continue
+    }
+    set count [expr {int(ceil(double([llength $members]) / $clock_gate_group))}]
+    set groups [concat $groups [split_by_place $members $count]]
+  }
+  if {[llength $groups] == 0} {
+    return [split_by_place $strays [expr {int(ceil(double([llength $strays]) / $clock_gate_group))}]]
+  }
+
+  # A few registers of a region join the nearest group, rather than take a
+  # copy of their own
+  set centres [lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group])}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+  }]
+  foreach point $strays {
+    set nearest 0
+    set best Inf
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    lset groups $nearest [concat [lindex $groups $nearest] [list $point]]
+  }
+  return $groups
+}
+
 proc copy_gate {gate master name points} {
   set block [ord::get_db_block]
   set copy [odb::dbInst_create $block $master $name]
@@ -129,7 +216,11 @@ foreach gate $gates {
   if {[llength $registers] == 0} {
     continue
   }
-  set groups [split_by_place $registers [expr {int(ceil(double([llength $registers]) / $clock_gate_group))}]]
+  if {$clock_gate_regions} {
+    set groups [split_by_region $registers]
+  } else {
+    set groups [split_by_place $registers [expr {int(ceil(double([llength $registers]) / $clock_gate_group))}]]
+  }
   $gate swapMaster $copy_master
   place_at $gate [lindex $groups 0]
   set index 0
@@ -170,9 +261,9 @@ foreach inst [$block getInsts] {
   }
   set loads [lsearch -all -inline -not -exact [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]
-      && [[$inst getMaster] getName] ne $clock_gate_copy_cell
-      && [[$inst getMaster] getName] ne $macro_gate_cell} {
+  set size [[$inst getMaster] getName]
+  if {([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]
+      || $size in $copy_sizes_restored) && $size ne $clock_gate_copy_cell && $size ne $macro_gate_cell} {
     $inst swapMaster $copy_master
     incr copies_resized
   }
@@ -398,7 +489,18 @@ foreach corner $timing_corners {
 }
 set port_leaves [dict create]
 foreach inst [$block getInsts] {
-  if {![is_port_register $inst] || [is_spare $inst]} {
+  if {$leaf_balance_all} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]
+        || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    # Registers of pclk have no clk arrival
+    set pin [get_pins [string map {\\ ""} "[$inst getName]/CLK"]]
+    if {[late_clock_arrival $pin $lift_scene] eq ""} {
+      continue
+    }
+  } elseif {![is_port_register $inst] || [is_spare $inst]} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -408,6 +510,7 @@ foreach inst [$block getInsts] {
   dict lappend port_leaves [[$clock getNet] getName] $inst
 }
 set port_taps 0
+set leaves_resized 0
 set port_leaf_lines {}
 dict for {leaf_name registers} $port_leaves {
   set leaf [$block findNet $leaf_name]
@@ -417,17 +520,60 @@ dict for {leaf_name registers} $port_leaves {
       set leaf_driver [$iterm getInst]
     }
   }
-  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+  if {$leaf_driver eq ""} {
+    continue
+  }
+  set driver_cell [[$leaf_driver getMaster] getName]
+  if {[string match BUF* $driver_cell]} {
+    set resize_cells $leaf_resize_cells
+  } elseif {$leaf_balance_all && [string match ICG* $driver_cell] && ![is_spare $leaf_driver]} {
+    set resize_cells $copy_resize_cells
+  } else {
     continue
   }
   set before [leaf_offset $registers $port_means]
   if {$before <= $port_register_window} {
     continue
   }
-  set parent [[$leaf_driver findITerm A] getNet]
-  set drivers [clock_drivers $leaf_driver $port_tap_levels A]
   set best ""
   set best_offset $before
+
+  # Another size of the leaf's own buffer, ahead of a tap, which loads the
+  # nets above
+  set size ""
+  set own_master [$leaf_driver getMaster]
+  foreach cell $resize_cells {
+    set master [$db findMaster $cell]
+    if {$master eq $own_master} {
+      continue
+    }
+    $leaf_driver swapMaster $master
+    estimate_parasitics -placement
+    set after [leaf_offset $registers $port_means]
+    $leaf_driver swapMaster $own_master
+    if {$after < $best_offset - 1.0} {
+      set size $master
+      set best_offset $after
+    }
+  }
+  if {$size ne ""} {
+    $leaf_driver swapMaster $size
+    estimate_parasitics -placement
+    incr leaves_resized
+    set line [format "port leaf %s: %d registers, %.1f to %.1f ps from the mean, %s to %s" \
+      $leaf_name [llength $registers] $before $best_offset [$own_master getName] [$size getName]]
+    puts $line
+    lappend port_leaf_lines $line
+    if {$best_offset <= $port_register_window} {
+      continue
+    }
+    set before $best_offset
+  }
+  if {![string match BUF* $driver_cell]} {
+    continue
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set drivers [clock_drivers $leaf_driver $port_tap_levels A]
   for {set level 1} {$level <= [llength $drivers]} {incr level} {
     set buffer [tap_gate $leaf_driver [lindex $drivers [expr {$level - 1}]] A]
     estimate_parasitics -placement
@@ -450,10 +596,18 @@ dict for {leaf_name registers} $port_leaves {
 }
 set port_offset 0.0
 dict for {leaf_name registers} $port_leaves {
-  set port_offset [expr {max($port_offset, [leaf_offset $registers $port_means])}]
+  set ports {}
+  foreach inst $registers {
+    if {[is_port_register $inst] && ![is_spare $inst]} {
+      lappend ports $inst
+    }
+  }
+  if {[llength $ports] > 0} {
+    set port_offset [expr {max($port_offset, [leaf_offset $ports $port_means])}]
+  }
 }
-puts [format "port registers: %d leaves, %d tapped, at most %.1f ps from the mean" \
-  [dict size $port_leaves] $port_taps $port_offset]
+puts [format "port registers: %d leaves, %d tapped, %d resized, at most %.1f ps from the mean" \
+  [dict size $port_leaves] $port_taps $leaves_resized $port_offset]
 
 # Scan re-stitch by clock leaf
 # The chains were stitched by place after global placement, before the gate
@@ -650,6 +804,7 @@ write_report cts [concat [cell_lines] [list \
   "macro_gates_tapped $kept" \
   "port_leaves [dict size $port_leaves]" \
   "port_leaves_tapped $port_taps" \
+  "leaves_resized $leaves_resized" \
   [format "port_register_offset_ps %.1f" $port_offset] \
   [format "macro_clock_floor_ps %.1f" $macro_floor]] \
   [corner_timing_lines]]

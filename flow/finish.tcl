@@ -3,7 +3,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route_eco
+load_stage [setting_from_env FINISH_FROM route_eco]
 set block [ord::get_db_block]
 
 # Fill

@@ -40,3 +40,30 @@ set feed_offset_vss 23.8
 # The plan's 8 x 6 grid of cluster centres over the smaller core (33.1 x 33.1
 # um pitch); the 40 um reach is unchanged.
 set spare_pitch 34.0
+
+# Clock tree
+# In Release 1.4, a gate's place groups were cut by position alone, and in
+# the 30.7 um centre band and the 12 um pin channels 95 of 306 groups took
+# registers on both sides of a macro: the tree builder then hung 207 buffers
+# below the copies (86 in the base) and the latest register came 314.8 ps
+# after the clock. Parting each gate's registers by region first leaves no
+# group round a macro, 18 buffers below the copies and 290.3 ps.
+set clock_gate_regions 1
+# The builder sized the copies of one to three registers down to ICGx1, the
+# latest sinks of all (296.1 ps against 266.4 ps mean)
+set copy_sizes_restored {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL}
+# The export registers' leaves came on BUFx4 up to 24 ps after the mean, and
+# tap buffers for 48 of them loaded the nets above enough to delay all the
+# registers below by up to 20 ps. The leaf buffer takes another size instead.
+set port_tap_levels 0
+set leaf_resize_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The macro clocks ended 22 ps further ahead of the latest register than
+# the 64 ps lead the tree step aims at (86.1 ps of skew), since the step
+# reads placement estimates
+set macro_clock_spread 56
+
+# Hold repair
+# Hold cells on the exp_ready paths into the output stage took setup to
+# 33.2 ps; the repair keeps 42 ps of setup, 2 ps above the job's 40 ps
+set hold_repair_setup_margin 42

@@ -225,6 +225,9 @@ set clock_gate_group 28
 # band, or the room between two macros of a band), and only then into place
 # groups, so that no group reaches round a macro.
 set clock_gate_regions 0
+# A region holding fewer of a gate's registers than this gives them to the
+# gate's nearest group
+set clock_gate_region_min 1
 # Copies that the tree builder sized down to one of these take the copy size
 # back after the tree
 set copy_sizes_restored {}
@@ -264,6 +267,12 @@ set setup_margin 30
 # the chip. On the same parasitics the layout tool's timer reads the SRAM
 # inputs up to 0.9 ps better than sign-off's, so the repair aims at 11.
 set hold_margin 11
+# Ends still under hold_margin at FF on the routed layout's extraction take
+# one delay cell each, where setup at SS keeps this much (flow/route_touchup.tcl,
+# run where the outline asks for it)
+set touchup_setup_floor 60
+set touchup_cell HB1xp67_ASAP7_75t_R
+set touchup_net_loads 4
 # Hold repair keeps this much setup slack at SS where it pads
 set hold_repair_setup_margin 22
 set hold_cells {HB*_ASAP7_75t_*}

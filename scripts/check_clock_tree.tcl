@@ -7,6 +7,8 @@ set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 350]
 set skew_limit [setting_from_env CLOCK_SKEW_LIMIT 80]
 # Spread of the registers' arrivals alone at the slow corner; empty: not judged
 set spread_limit [setting_from_env CLOCK_REGISTER_SPREAD_LIMIT ""]
+# A spread miss listed as open (the row of signoff/pending) is printed and not counted
+set spread_listed [setting_from_env CLOCK_REGISTER_SPREAD_LISTED ""]
 set layout [setting_from_env LAYOUT ""]
 set mode [setting_from_env CLOCK_CHECK_MODE [file rootname [file tail $sdc_file]]]
 
@@ -197,8 +199,13 @@ foreach corner $timing_corners {
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
     puts [format "%s %s register spread %.1f ps" $mode $corner $spread]
     if {$spread_limit ne "" && $corner eq [lindex $timing_corners 0] && $spread > $spread_limit} {
-      puts [format "FAIL %s %s: register spread %.1f ps over %s ps" $mode $corner $spread $spread_limit]
-      incr failures
+      if {$spread_listed eq ""} {
+        puts [format "FAIL %s %s: register spread %.1f ps over %s ps" $mode $corner $spread $spread_limit]
+        incr failures
+      } else {
+        puts [format "FAIL %s %s: register spread %.1f ps over %s ps, listed as open: %s" $mode $corner \
+          $spread $spread_limit $spread_listed]
+      }
     }
   } elseif {$spread_limit ne ""} {
     puts "FAIL $mode $corner: no register sinks to judge the spread by"

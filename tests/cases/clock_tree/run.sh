@@ -19,8 +19,9 @@ done
 passed=0
 failed=0
 expect() {
-  local code=$1 layout=$2 sdc=$3 spread=${4:-}
+  local code=$1 layout=$2 sdc=$3 spread=${4:-} listed=${5:-}
   LAYOUT=$layout SDC_FILE=$sdc CLOCK_CHECK_MODE=case CLOCK_REGISTER_SPREAD_LIMIT=$spread \
+    CLOCK_REGISTER_SPREAD_LISTED=$listed \
     $pnr scripts/check_clock_tree.tcl >"$out/last.log" 2>&1
   local got=$?
   if [ "$got" -eq "$code" ]; then
@@ -39,6 +40,11 @@ expect 1 "$out/balanced.odb" $cases/pair_slew.sdc
 # The balanced pair's registers part by 0.1 ps at SS
 expect 0 "$out/balanced.odb" $cases/pair.sdc 5
 expect 1 "$out/balanced.odb" $cases/pair.sdc 0.01
+# A listed spread miss still prints its finding
+expect 0 "$out/balanced.odb" $cases/pair.sdc 0.01 "case row"
+grep -q "^FAIL case SS: register spread 0.1 ps over 0.01 ps, listed as open: case row$" "$out/last.log" \
+  && { passed=$((passed + 1)); echo "ok   listed spread miss printed"; } \
+  || { failed=$((failed + 1)); echo "FAIL listed spread miss not printed"; }
 expect 2 "$out/missing.odb" $cases/pair.sdc
 expect 2 "$out/balanced.odb" $cases/missing.sdc
 
