@@ -348,22 +348,37 @@ layout-base layout-compact: layout-%:
 	$(MAKE) --no-print-directory OUTLINE=$* gds
 
 # ---------------------------------------------------------------------------
-# A functional change made in metal only, on the spare cells of the final layout. The change
-# is a set of patches in eco/, applied to a copy of the design (RTL, bench and bench data)
-# under $(BUILD)/eco; the project's own RTL and bench stay as released. No such change is
-# open, so eco/ holds no patch and these targets stop at the copy.
+# A functional change made in metal only, on the spare cells of the final layout of OUTLINE.
+# The change is a set of patches in eco/, applied to a copy of the design (RTL, bench and
+# bench data) under $(LAYOUT_BUILD)/eco; the project's own RTL and bench stay as released. No
+# such change is open, so eco/ holds no patch and these targets stop at the copy. ECO_PATCHES
+# on the command line names other patches (a rehearsal's, say). The base's change takes
+# design.json and signoff/ffe_eco.toml; a derivative's takes the flow's grade and its own
+# configuration, signoff/ffe_NAME_eco.toml.
 ECO_DIR := $(LAYOUT_BUILD)/eco
-ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_PATCHES ?= $(wildcard eco/*.patch)
+ifeq ($(OUTLINE),base)
+ECO_DESIGN ?= design.json
 ECO_CONFIG ?= signoff/ffe_eco.toml
-ECO_COPY_INPUTS := scripts/eco_copy.py design.json $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) \
+else
+ECO_DESIGN ?= $(FLOW_DESIGN)
+ECO_CONFIG ?= signoff/ffe_$(OUTLINE)_eco.toml
+endif
+# The copy's inputs are the project's own files. The nested makes read the copy's description,
+# whose RTL_FILES lie inside the copy, so these are listed from ECO_DESIGN; otherwise each
+# nested make would see other checksums and copy and synthesize again.
+ECO_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ECO_DESIGN)")); b = d["bench"]; \
+  print(" ".join(d["files"] + d.get("inc", []) + b["files"] + b.get("inc", [])))')
+ECO_COPY_INPUTS := scripts/eco_copy.py $(ECO_DESIGN) $(ECO_PATCHES) $(ECO_SOURCES) \
   $(shell find tests/cases -type f | sort)
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth \
   SIM_DIR=$(ECO_DIR)/sim
 
-$(eval $(call inputs,eco_src,$(ECO_COPY_INPUTS)))
-$(ECO_DIR)/design.json: $(SUM_DIR)/eco_src.sum
+# The ECO's checksums are kept with its layout
+$(eval $(call layout_inputs,eco_src,$(ECO_COPY_INPUTS)))
+$(ECO_DIR)/design.json: $(LAYOUT_SUM_DIR)/eco_src.sum
 	@test -n "$(ECO_PATCHES)" || { echo "no metal-only change is open: eco/ holds no patch"; exit 1; }
-	$(PYTHON) scripts/eco_copy.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_DIR)
+	$(PYTHON) scripts/eco_copy.py --design $(ECO_DESIGN) $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_DIR)
 
 .PHONY: eco-src eco-synth eco-equivalence eco-sim
 eco-src: $(ECO_DIR)/design.json
@@ -379,7 +394,7 @@ eco-equivalence: eco-synth
 eco-sim: $(ECO_DIR)/design.json
 	$(ECO_MAKE) sim-rtl
 
-# Metal-only ECO on the base's final layout. The patch is the changed registers' cones from
+# Metal-only ECO on the final layout of OUTLINE. The patch is the changed registers' cones from
 # the patched copy's synthesis, on the spare types; the stage rewires the nearest free spares,
 # reroutes the touched nets, and stops on a spare out of reach, router violations or negative
 # slack in either mode at either corner.
@@ -390,9 +405,9 @@ ECO_SPARE_TYPES := nand2=NAND2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R inv=INVx1_A
 ECO_ENV = $(PNR_ENV) ECO_DIR=$(abspath $(ECO_PNR_DIR)) FINAL_DIR=$(abspath $(ECO_FINAL_DIR)) \
   ECO_BASE_DB=$(abspath $(FINAL_DIR))/ffe.odb ECO_PATCH=$(abspath $(ECO_PNR_DIR))/patch.txt
 
-$(eval $(call inputs,eco_patch,scripts/eco_patch.py $(FINAL_DIR)/ffe.v $(ECO_DIR)/synth/ffe.v))
-$(SUM_DIR)/eco_patch.sum: $(FINAL_DIR)/ffe.odb eco-synth
-$(ECO_PNR_DIR)/patch.txt: $(SUM_DIR)/eco_patch.sum
+$(eval $(call layout_inputs,eco_patch,scripts/eco_patch.py $(FINAL_DIR)/ffe.v $(ECO_DIR)/synth/ffe.v))
+$(LAYOUT_SUM_DIR)/eco_patch.sum: $(FINAL_DIR)/ffe.odb eco-synth
+$(ECO_PNR_DIR)/patch.txt: $(LAYOUT_SUM_DIR)/eco_patch.sum
 	@mkdir -p $(ECO_PNR_DIR)
 	$(PYTHON) scripts/eco_patch.py --base $(FINAL_DIR)/ffe.v --patched $(ECO_DIR)/synth/ffe.v \
 	  $(addprefix --liberty ,$(CELL_LIBS) $(MACRO_VIEWS)) --hold scan_en=0 --ignore-output scan_out \
@@ -401,10 +416,10 @@ $(ECO_PNR_DIR)/patch.txt: $(SUM_DIR)/eco_patch.sum
 	  > $(ECO_PNR_DIR)/patch.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/patch.log; exit 1; }
 	@cat $(ECO_PNR_DIR)/patch_mapping.txt
 
-$(eval $(call inputs,eco_metal,$(FLOW_COMMON) flow/eco_metal.tcl flow/eco_timing.tcl flow/eco_finish.tcl \
+$(eval $(call layout_inputs,eco_metal,$(FLOW_COMMON) flow/eco_metal.tcl flow/eco_timing.tcl flow/eco_finish.tcl \
   scripts/eco_wire_diff.py $(FINAL_DIR)/ffe.odb $(ECO_PNR_DIR)/patch.txt $(LAYOUT_VIEWS) $(wildcard constraints/*.sdc)))
-$(SUM_DIR)/eco_metal.sum: $(FINAL_DIR)/ffe.odb $(ECO_PNR_DIR)/patch.txt
-$(ECO_FINAL_DIR)/ffe.odb: $(SUM_DIR)/eco_metal.sum
+$(LAYOUT_SUM_DIR)/eco_metal.sum: $(FINAL_DIR)/ffe.odb $(ECO_PNR_DIR)/patch.txt
+$(ECO_FINAL_DIR)/ffe.odb: $(LAYOUT_SUM_DIR)/eco_metal.sum
 	@mkdir -p $(ECO_PNR_DIR) $(ECO_FINAL_DIR)
 	$(ECO_ENV) THREADS=$(ROUTE_THREADS) $(PNR_CMD) flow/eco_metal.tcl > $(ECO_PNR_DIR)/eco_metal.log 2>&1 \
 	  || { tail -20 $(ECO_PNR_DIR)/eco_metal.log; cat $(ECO_PNR_DIR)/eco_metal.stop 2>/dev/null; exit 1; }

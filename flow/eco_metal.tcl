@@ -147,7 +147,12 @@ proc centre_of {points} {
 }
 set patch_centre [centre_of $known_points]
 
-# Nearest free spare of each gate's type
+# Nearest free spare of each gate's type. A gate's target also counts the
+# register pins that its output will drive and the spares already taken for
+# the gates that drive it: a gate with new nets only went to the patch
+# centre, and on the compact layout that detour missed setup from desc_valid
+# by 131 ps.
+set taken_at [dict create]
 set used {}
 set mapping {}
 foreach gate $gates {
@@ -159,6 +164,15 @@ foreach gate $gates {
       foreach iterm [$net getITerms] {
         lappend points [iterm_center $iterm]
       }
+    }
+    if {[dict exists $taken_at $net_name]} {
+      lappend points [dict get $taken_at $net_name]
+    }
+  }
+  foreach entry $reconnects {
+    lassign $entry inst_name pin old_net new_net
+    if {$new_net eq $out_net} {
+      lappend points [iterm_center [[find_inst $inst_name] findITerm $pin]]
     }
   }
   set target [expr {[llength $points] > 0 ? [centre_of $points] : $patch_centre}]
@@ -182,6 +196,7 @@ foreach gate $gates {
   }
   lappend used $best
   lappend mapping [list $name $type $best $best_distance $target]
+  dict set taken_at $out_net [iterm_center [lindex [$best getITerms] 0]]
 }
 
 # Rewiring

@@ -67,9 +67,9 @@ set added {}
 set skipped {}
 set index 0
 
-# Ends are taken by the net that drives them. The delay cell drives the
-# whole net where it has a few loads, since a net into two macros (the state
-# column's write data) that lost one load became faster to the other.
+# Ends are taken by the net that drives them. Every load of a net with a few
+# takes a delay cell, since a net into two macros (the state column's write
+# data) that lost one load became faster to the other.
 set nets [dict create]
 dict for {pin slack} $ends {
   dict lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
@@ -93,11 +93,14 @@ dict for {net_name pins} $nets {
     lappend skipped $line
     continue
   }
-  set name touchup[incr index]
-  if {$whole} {
-    insert_buffer -net [get_nets $net_name] -buffer_cell $touchup_cell -buffer_name $name -net_name ${name}_net
-  } else {
-    insert_buffer -load_pins [get_pins $pins] -buffer_cell $touchup_cell -buffer_name $name -net_name ${name}_net
+  # One cell at each load pin: after the driver it would take the net's wire
+  # off the driver and speed the path up, and one cell for two macros 40 um
+  # apart drove them at 363 ps of slew
+  foreach pin [expr {$whole ? $loads : $pins}] {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set name touchup[incr index]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $touchup_cell -buffer_name $name \
+      -net_name ${name}_net -location [list [to_um $x] [to_um $y]]
   }
   lappend added "[expr {$whole ? "net" : "pins"}] $line"
 }
@@ -151,7 +154,8 @@ if {[dict size $touched] > 0} {
 
 write_report route_touchup [concat [cell_lines] [list \
   "ends_under_margin [dict size $ends]" \
-  "delay_cells_added [llength $added]" \
+  "delay_cells_added $index" \
+  "nets_given_delay_cells [llength $added]" \
   "ends_without_setup [llength $skipped]" \
   "nets_rerouted [dict size $touched]"] \
   [lmap line $timing_before {string cat "before_" $line}]]
