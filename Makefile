@@ -29,7 +29,7 @@ CLOCK_INSERTION_TARGET ?= 320
 CLOCK_REGISTER_SPREAD_TARGET ?=
 HOLD_CELL_MAX ?=
 SLVT_SHARE_TARGET ?=
-HOLD_TOUCHUP :=
+HOLD_TOUCHUP ?=
 else
 LAYOUT_BUILD := $(BUILD)/$(OUTLINE)
 OUTLINE_FILES := flow/outline_$(OUTLINE).tcl
@@ -41,7 +41,7 @@ CLOCK_INSERTION_TARGET ?= 300
 CLOCK_REGISTER_SPREAD_TARGET ?= 35.0
 HOLD_CELL_MAX ?= 700
 SLVT_SHARE_TARGET ?= 7.4
-HOLD_TOUCHUP := 1
+HOLD_TOUCHUP ?= 1
 endif
 export OUTLINE
 DFT_DIR := $(LAYOUT_BUILD)/dft
@@ -333,15 +333,18 @@ signoff: $(FINAL_DIR)/ffe.gds
 RTL_CHECKS := $(if $(SKIP_RTL_CHECKS),,gate-check gate-check-cases bench-fail-cases bank-proofs rtl-equal)
 
 # Both layouts, base and compact, each signed off at both grades: the layouts are built side
-# by side after synthesis, and the two sign-off runs go one after the other.
-.PHONY: signoff-all
+# by side after synthesis, and then the two layouts' checks and sign-off runs, each layout's
+# configurations one after the other, so that two sign-off runs go side by side.
+.PHONY: signoff-all signoff-base signoff-compact
 signoff-all:
 	$(MAKE) --no-print-directory $(SYNTH_DIR)/ffe.v
 	$(MAKE) --no-print-directory -j 2 layout-base layout-compact
-	@status=0; \
-	$(MAKE) --no-print-directory signoff OUTLINE=base || status=1; \
-	$(MAKE) --no-print-directory signoff OUTLINE=compact SKIP_RTL_CHECKS=1 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -j 2 -k signoff-base signoff-compact
+
+signoff-base:
+	$(MAKE) --no-print-directory signoff OUTLINE=base
+signoff-compact:
+	$(MAKE) --no-print-directory signoff OUTLINE=compact SKIP_RTL_CHECKS=1
 
 .PHONY: layout-base layout-compact
 layout-base layout-compact: layout-%:
