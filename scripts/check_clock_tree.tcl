@@ -205,6 +205,7 @@ foreach corner $timing_corners {
       } else {
         puts [format "FAIL %s %s: register spread %.1f ps over %s ps, listed as open: %s" $mode $corner \
           $spread $spread_limit $spread_listed]
+        set spread_open 1
       }
     }
   } elseif {$spread_limit ne ""} {
@@ -257,5 +258,12 @@ if {$failures > 0} {
   puts "FAIL: $failures findings in mode $mode"
   exit 1
 }
-puts "PASS: $clock_name within $insertion_limit ps of insertion and $skew_limit ps of skew in mode $mode[expr {$spread_limit eq "" ? "" : ", registers within $spread_limit ps at [lindex $timing_corners 0]"}]"
+if {$spread_limit eq ""} {
+  set spread_text ""
+} elseif {[info exists spread_open]} {
+  set spread_text ", the registers' spread over $spread_limit ps at [lindex $timing_corners 0] listed as open"
+} else {
+  set spread_text ", registers within $spread_limit ps at [lindex $timing_corners 0]"
+}
+puts "PASS: $clock_name within $insertion_limit ps of insertion and $skew_limit ps of skew in mode $mode$spread_text"
 exit 0
