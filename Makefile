@@ -202,7 +202,7 @@ gds: $(FINAL_DIR)/ffe.gds
 # 350 ps, which it implies. The compact layout's own targets (300 ps, and its
 # registers within 35.0 ps at SS) are set with the outline above.
 LAYOUT_CHECK_DIR ?= $(FINAL_DIR)
-SPREAD_LISTED = $(shell sed -n 's/^$(OUTLINE)_register_spread  *//p' signoff/pending 2>/dev/null)
+SPREAD_LISTED = $(shell sed -n 's/^$(OUTLINE)_register_spread  *//p' tb/pending 2>/dev/null)
 check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 	@status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \

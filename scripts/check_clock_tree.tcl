@@ -7,7 +7,7 @@ set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 350]
 set skew_limit [setting_from_env CLOCK_SKEW_LIMIT 80]
 # Spread of the registers' arrivals alone at the slow corner; empty: not judged
 set spread_limit [setting_from_env CLOCK_REGISTER_SPREAD_LIMIT ""]
-# A spread miss listed as open (the row of signoff/pending) is printed and not counted
+# A spread miss listed as open (its row in tb/pending) is printed and not counted
 set spread_listed [setting_from_env CLOCK_REGISTER_SPREAD_LISTED ""]
 set layout [setting_from_env LAYOUT ""]
 set mode [setting_from_env CLOCK_CHECK_MODE [file rootname [file tail $sdc_file]]]
