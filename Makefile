@@ -203,6 +203,7 @@ gds: $(FINAL_DIR)/ffe.gds
 # registers within 35.0 ps at SS) are set with the outline above.
 LAYOUT_CHECK_DIR ?= $(FINAL_DIR)
 SPREAD_LISTED = $(shell sed -n 's/^$(OUTLINE)_register_spread  *//p' tb/pending 2>/dev/null)
+HOLD_CELLS_LISTED = $(shell sed -n 's/^$(OUTLINE)_hold_cells  *//p' tb/pending 2>/dev/null)
 check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 	@status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
@@ -229,7 +230,7 @@ hold-report: $(FINAL_DIR)/ffe.odb
 	    || { tail -20 $(HOLD_DIR)/$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
 	$(PYTHON) scripts/hold_breakdown.py $(HOLD_DIR) --hold-margin $(HOLD_MARGIN) --max-ratio $(HOLD_CELL_RATIO) \
-	  $(if $(HOLD_CELL_MAX),--max-cells $(HOLD_CELL_MAX)) \
+	  $(if $(HOLD_CELL_MAX),--max-cells $(HOLD_CELL_MAX) --cells-listed "$(HOLD_CELLS_LISTED)") \
 	  --json $(HOLD_DIR)/breakdown.json \
 	  > $(HOLD_DIR)/breakdown.txt; status=$$?; cat $(HOLD_DIR)/breakdown.txt; exit $$status
 	@cat $(HOLD_DIR)/func_worst.txt $(HOLD_DIR)/shift_worst.txt
@@ -316,6 +317,7 @@ signoff: $(FINAL_DIR)/ffe.gds
 	@status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-interface || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL_DIR)/ffe.v CHAINS=$(PNR_DIR)/scan_chains_cts.json || status=1; \
 	$(MAKE) --no-print-directory control-x NETLIST=$(FINAL_DIR)/ffe.v || status=1; \

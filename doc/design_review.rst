@@ -480,3 +480,76 @@ the plan and what covers it.
        the derivative's written by ``scripts/power_sources.py`` from its grid.
      - ``signoff validate`` of the four configurations; a ``--only layout`` run of each with its
        own output folder, showing its die and feed points
+
+Review of the Release 1.5 plan: the compact layout's tree and room
+------------------------------------------------------------------
+
+The plan revises the compact layout on all layers with Release 1.3's netlist: it settles the
+north band's empty west end, finds the tree's cause on one frozen placement and fixes it there,
+and rehearses a metal-only change on the compact layout to a sign-off verdict. The outline,
+pins and feed phase stay as Release 1.4 gave them. It was read once against the Release 1.4
+block, its compact floorplan, tree step, integration notes and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The chip drives each engine's clk early by the compact layout's mean register arrival
+       (269.9 ps at SS, 181.5 ps at FF). Taking the latest register to 300 ps moves the mean
+       by 15 to 19 ps at SS, and a chip balanced to Release 1.4 would lose that much of the
+       input budgets and about 13 ps of hold at its own registers, while a check of pins,
+       outline and feed points alone would pass.
+     - high
+     - The clock arrival is part of the interface: the release gives the new mean arrivals at
+       SS and FF in the views and the integration notes, with the change against Release 1.4,
+       for the chip to balance again. Pins, outline, feed phase, drop shares and power stay as
+       given.
+     - ``make try-views OUTLINE=compact`` on the new views; the integration notes' arrivals
+       against Release 1.4; ``make check-interface`` for pins, outline and feed points
+   * - T2
+     - The chip's grid keeps 0.45% on VDD and 0.67% on VSS at 1.20 GHz, 3% less the worst
+       block drop of both layouts. A compact drop of 2.70% would pass the 3% limit while the
+       chip's total reached 3.15%.
+     - high
+     - The compact layout is held to the shares already given out (VDD at most 2.55%, VSS at
+       most 2.33% at 833 ps) and to the 91.5 and 80.8 mW per engine stated at 833 and 943 ps.
+     - sign-off's drop and power checks in both compact configurations, against the targets
+       table
+   * - T3
+     - The plan's first tree experiment, the base's group size on the compact placement, is
+       null, since both use 28 registers per copy. Using the room after the tree fix moves the
+       placement, and small placement changes have moved insertion by about 20 ps.
+     - medium
+     - The room was settled first with the tree step as it was (not used: the port classes
+       lost about 20 ps of placed slack and the tree gained a level), and the placement stayed
+       Release 1.4's. Every tree run started from that placement and was judged by per-copy and
+       per-region figures.
+     - the room record and the tree record (``scripts/clock_tree_figures.py`` before and
+       after); the project's clock check on the released layout
+   * - T4
+     - The skew covers the SRAM clock pins, which the tree step holds up to 64 ps ahead of the
+       latest register on purpose; a 70 ps skew target would measure that lead, and meeting it
+       would cut the lead that keeps the SRAM-input hold cells at 128.
+     - medium
+     - Skew over every sink stays at most 80 ps; the tighter target is the registers' spread
+       (at most 35.0 ps at SS), the SRAM lead is stated as a window, and the hold cells are
+       capped at 700 beside the 1.2 ratio.
+     - the project's clock check (spread, lead window) and ``make hold-report`` with its count
+       bound
+   * - T5
+     - The metal-only targets have been run on the base only, and a compact ECO configuration
+       needs the compact paths and feed points, the 55,000 um2 goal and a frozen start on the
+       compact final layout; a rehearsal that stops at the layout leaves that set-up to the
+       first real fix.
+     - medium
+     - A rehearsal change with its bench patch is kept under ``tests/eco_rehearsal``, and
+       ``signoff/ffe_compact_eco.toml`` includes the locked limits with the compact final
+       layout as frozen start; ``make eco-signoff OUTLINE=compact`` runs it through the ECO
+       stops, the own checks and sign-off.
+     - the rehearsal record with its verdict and the ECO stops' report

@@ -305,34 +305,45 @@ them. Each layout has its own spare map, since the clusters stand at other place
 Metal-only changes
 ------------------
 
-A late fix on these base layers is made the way Release 1.1 was, so that only metal and via
-masks change:
+A late fix on the base layers of either layout is made the way Release 1.1 was, so that only
+metal and via masks change. ``OUTLINE`` selects the layout, as for every layout target, and
+the change's patches are given on the command line (``ECO_PATCHES``, by default the patches in
+``eco/``):
 
-#. The RTL and bench change is a patch in ``eco/``; ``make eco-src`` applies it to a copy of
-   the design under ``build/eco/src``, and the released RTL stays as it is.
+#. The RTL and bench change is a set of patches; ``make eco-src`` applies them to a copy of
+   the design under ``build/eco/src`` (``build/compact/eco/src`` for the compact layout), and
+   the released RTL stays as it is.
 #. ``make eco-synth`` and ``make eco-equivalence`` synthesize the patched copy and prove it
    equal to the patched RTL. ``make eco-sim`` runs the bench on the copy.
-#. ``make eco-patch`` compares the copy's synthesis with the base's final netlist register by
-   register, takes the changed registers' fan-in cones, cuts them where a base net already
-   carries the same function, and decomposes the rest onto the spare types. The mapping is in
-   ``build/eco/pnr/patch_mapping.txt``.
-#. ``make eco-layout`` rewires the nearest free spare of each type, removes the wires of the
-   touched nets only, routes them again, compares every other net's wires with the base, and
-   times both modes at SS and FF. It stops if a spare type is not within 60 um of the pins it
-   joins, if the router leaves a violation, or if any slack is negative.
-#. A sign-off configuration of the change's own (``ECO_CONFIG``, by default
-   ``signoff/ffe_eco.toml``) signs the result off against the base's final layout as its
-   frozen start, with the same limits as the base and its own targets; ``make eco-signoff``
-   runs it with the own checks on the ECO's layout.
+#. ``make eco-patch`` compares the copy's synthesis with the layout's final netlist register
+   by register, takes the changed registers' fan-in cones, cuts them where a net of the layout
+   already carries the same function, and decomposes the rest onto the spare types. The
+   mapping is in ``eco/pnr/patch_mapping.txt`` of the layout's build folder.
+#. ``make eco-layout`` rewires the nearest free spare of each type (near the pins it joins,
+   the register pin it drives and the spares already taken for its inputs), removes the wires
+   of the touched nets only, routes them again, compares every other net's wires with the
+   layout's, and times both modes at SS and FF. It stops if a spare type is not within 60 um
+   of the pins it joins, if the router leaves a violation, or if any slack is negative. ``make
+   eco-stops`` shows each of those stops once.
+#. The change's own sign-off configuration (``ECO_CONFIG``; ``signoff/ffe_eco.toml`` for the
+   base, which the change brings with it as Release 1.1 did, and
+   ``signoff/ffe_compact_eco.toml`` for the compact layout) signs the result off against the
+   layout's final database as its frozen start, with the locked limits of the layout's 1.2
+   GHz grade and its own targets; ``make eco-signoff`` runs it with the own checks on the ECO's
+   layout.
 
 A change must keep the ports, pins and their order, the outline, the clock tree and the base
 layers: no cell is added, removed, moved or resized, and the fill stays. The router also moves
 a few wires of nets that were not touched, clock nets among them; the ECO's report lists each
-with the wire it lost and gained, and the timing of both modes covers them. The next change
-starts from the layout that it patches, the base or the compact one, where every spare is
-free; the targets take ``OUTLINE`` like the others, and have been run on the base layout only. A change that needs a
-new register takes a spare flop, which scan does not reach; a change that needs a clock gate,
+with the wire it lost and gained, and the timing of both modes covers them. A change that needs
+a new register takes a spare flop, which scan does not reach; a change that needs a clock gate,
 a new port or more cells than one or two clusters hold is not a metal-only change.
+
+The flow was last run on the base layout for Release 1.1. On the compact layout of Release 1.5
+it was rehearsed to a sign-off verdict with a change that is kept under ``tests/eco_rehearsal``
+and not released (run record of the rehearsal). A real change on the compact layout takes
+``signoff/ffe_compact_eco.toml`` as it stands, with the count of rerouted nets restated from
+its own run.
 
 STALL_COUNT from Release 1.1
 ----------------------------

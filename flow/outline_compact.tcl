@@ -58,9 +58,11 @@ set copy_sizes_restored {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL}
 set port_tap_levels 0
 set leaf_resize_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-# The macro clocks ended 22 ps further ahead of the latest register than
-# the 64 ps lead the tree step aims at (86.1 ps of skew), since the step
-# reads placement estimates
+
+# Macro clocks: the tree step aims them 56 ps ahead of the latest register.
+# Run 2 of the tree record ended 22 ps further ahead than the 64 ps aimed at
+# (86.1 ps of skew), and with this tree a 64 ps lead hung tap buffers on the
+# nets above the registers and made the latest sink 18 ps later (308.6 ps).
 set macro_clock_spread 56
 
 # Hold repair

@@ -148,6 +148,8 @@ def main():
     parser.add_argument("--max-ratio", type=float,
                         help="fail when the delay cells outnumber those needed for the margin by more than this")
     parser.add_argument("--max-cells", type=int, help="fail when there are more delay cells than this")
+    parser.add_argument("--cells-listed", default="",
+                        help="reason of an open item listing a count over --max-cells: printed, not counted")
     parser.add_argument("--json", type=Path, help="write the figures here as well")
     args = parser.parse_args()
 
@@ -312,8 +314,11 @@ def main():
               f"{args.hold_margin:g} ps, over {args.max_ratio:g}")
         failed = True
     if args.max_cells is not None and total > args.max_cells:
-        print(f"FAIL: {total} delay cells, over {args.max_cells}")
-        failed = True
+        if args.cells_listed:
+            print(f"FAIL: {total} delay cells, over {args.max_cells}, listed as open: {args.cells_listed}")
+        else:
+            print(f"FAIL: {total} delay cells, over {args.max_cells}")
+            failed = True
     if failed:
         sys.exit(1)
 

@@ -63,5 +63,18 @@ else
   sed 's/^/     /' "$out/count.log" | tail -3
 fi
 
+# A count over its bound that is listed as open is printed and passes
+python3 scripts/hold_breakdown.py $cases/good --modes func --corners ss,ff --hold-margin 6 --max-cells 2 \
+  --cells-listed "case row" >"$out/listed.log" 2>&1
+got=$?
+if [ "$got" -eq 0 ] && grep -q "^FAIL: 3 delay cells, over 2, listed as open: case row$" "$out/listed.log"; then
+  passed=$((passed + 1))
+  echo "ok   exit 0: listed count printed"
+else
+  failed=$((failed + 1))
+  echo "FAIL exit $got, expected 0 with the listed count's line: listed"
+  sed 's/^/     /' "$out/listed.log" | tail -3
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
