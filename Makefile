@@ -203,6 +203,7 @@ gds: $(FINAL_DIR)/ffe.gds
 # registers within 35.0 ps at SS) are set with the outline above.
 LAYOUT_CHECK_DIR ?= $(FINAL_DIR)
 SPREAD_LISTED = $(shell sed -n 's/^$(OUTLINE)_register_spread  *//p' tb/pending 2>/dev/null)
+VIEWS_LISTED = $(shell sed -n 's/^$(OUTLINE)_views_pessimism  *//p' tb/pending 2>/dev/null)
 HOLD_CELLS_LISTED = $(shell sed -n 's/^$(OUTLINE)_hold_cells  *//p' tb/pending 2>/dev/null)
 check-layout: $(LAYOUT_CHECK_DIR)/ffe.odb
 	@status=0; \
@@ -307,7 +308,8 @@ try-views:
 	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  done; \
 	done
-	$(PYTHON) scripts/compare_views.py --dir $(TRIAL_DIR) --modes $(HANDOFF_MODES)
+	$(PYTHON) scripts/compare_views.py --dir $(TRIAL_DIR) --modes $(HANDOFF_MODES) \
+	  --pessimism-listed "$(VIEWS_LISTED)"
 
 # A whole build from synthesis to GDS, the project's own checks, the hand-off views and
 # the sign-off run. Every check runs even after one has failed; the target fails if any did.

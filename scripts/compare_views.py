@@ -74,6 +74,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--dir", required=True, type=Path, help="folder of the try_views.tcl reports")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes to compare")
+    parser.add_argument("--pessimism-listed", default="",
+                        help="reason of an open item listing the pessimistic ports: printed, not counted")
     parser.add_argument("--pessimism-limit", type=float, default=15.0,
                         help="largest amount in ps by which a view may read a port worse than the block")
     args = parser.parse_args(argv)
@@ -145,12 +147,17 @@ def main(argv=None):
             lines += [f"Mean clock arrival, own and own without driver: {', '.join(arrivals)} ps", ""]
 
     failures = 0
-    for title, entries in (("FAIL optimistic view", sorted(optimistic, reverse=True)),
-                           (f"FAIL view over {args.pessimism_limit:g} ps pessimistic", sorted(pessimistic, reverse=True))):
+    optimistic.sort(reverse=True)
+    pessimistic.sort(reverse=True)
+    for title, entries in (("FAIL optimistic view", optimistic),
+                           (f"FAIL view over {args.pessimism_limit:g} ps pessimistic", pessimistic)):
         for _, entry in entries[:SHOWN]:
             lines.append(f"{title}, {entry}")
         if len(entries) > SHOWN:
             lines.append(f"{title}: {len(entries) - SHOWN} more")
+        if entries is pessimistic and entries and args.pessimism_listed:
+            lines.append(f"{len(entries)} pessimistic port checks listed as open: {args.pessimism_listed}")
+            continue
         failures += len(entries)
     for entry in unmatched[:SHOWN]:
         lines.append(f"FAIL no view arc, {entry}")
@@ -160,6 +167,9 @@ def main(argv=None):
     if failures:
         lines.append(f"{failures} port checks fail: {len(optimistic)} optimistic, {len(pessimistic)} over "
                      f"{args.pessimism_limit:g} ps pessimistic, {len(unmatched)} without a view arc")
+    elif pessimistic:
+        lines.append(f"PASS: no view reads a port better than the block; {len(pessimistic)} over "
+                     f"{args.pessimism_limit:g} ps worse, listed as open ({', '.join(args.modes)} at SS setup and FF hold)")
     else:
         lines.append(f"PASS: no view reads a port better than the block, none over {args.pessimism_limit:g} ps worse "
                      f"({', '.join(args.modes)} at SS setup and FF hold)")

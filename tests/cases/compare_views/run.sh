@@ -55,6 +55,23 @@ copy pessimistic
 view_slack pessimistic budgets_mean_func_ff.txt hold exp_valid -15.01
 expect 1 "$out/pessimistic" "^FAIL view over 15 ps pessimistic, func hold FF exp_valid"
 
+# Pessimistic ports listed as open are printed, and an optimistic one still fails
+python3 scripts/compare_views.py --dir "$out/pessimistic" --pessimism-listed "case row" >"$out/listed.log" 2>&1
+got=$?
+if [ "$got" -eq 0 ] && grep -q "^FAIL view over 15 ps pessimistic, func hold FF exp_valid" "$out/listed.log" \
+    && grep -q "^1 pessimistic port checks listed as open: case row$" "$out/listed.log"; then
+  passed=$((passed + 1)); echo "ok   exit 0: listed pessimism printed"
+else
+  failed=$((failed + 1)); echo "FAIL exit $got, expected 0 with the listed lines: listed"
+fi
+python3 scripts/compare_views.py --dir "$out/optimistic" --pessimism-listed "case row" >"$out/listed_optimistic.log" 2>&1
+got=$?
+if [ "$got" -eq 1 ]; then
+  passed=$((passed + 1)); echo "ok   exit 1: optimistic view not covered by a listed pessimism"
+else
+  failed=$((failed + 1)); echo "FAIL exit $got, expected 1: listed_optimistic"
+fi
+
 copy at_limit
 view_slack at_limit budgets_mean_func_ff.txt hold exp_valid -15
 expect 0 "$out/at_limit" "^PASS"
