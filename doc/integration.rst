@@ -13,8 +13,23 @@ unchanged. The compact derivative fits the chip's smaller place for each engine 
 55,000 um2), with the same pin edges, the same function and the same targets; its outline,
 pin spans, feed phase, clock arrivals, power and drop differ, and each section below gives both.
 Figures of the base come from the sign-off of Release 1.3 (run records of the grade's
-feasibility, RTL and closure), those of the derivative from the sign-off of Release 1.4 (run
-records of the derivative's feasibility and closure), unless a line names another run.
+feasibility, RTL and closure), those of the compact layout from the sign-off of Release 1.5
+(run records of the compact layout's tree and closure), unless a line names another run.
+
+Release 1.5 revises the compact layout on all layers with the same netlist. For the chip it
+changes, against Release 1.4:
+
+* the clock arrival: the mean register arrival is 31.8 ps earlier at SS (238.1 ps) and 22.8 ps
+  earlier at FF (158.7 ps), and the chip's tree must be balanced again to the new figures
+  (Clocks);
+* the static drop at 833 ps: 2.66% on VDD and 2.49% on VSS, 0.11% and 0.16% over the figures
+  that Release 1.4 left to the chip's grid (Power);
+* power at the workload: 91.1 and 80.4 mW per engine, 0.4 and 0.3 mW less;
+* the hand-off views, the spare map and the netlist, all renewed; the spare cells stand where
+  they stood.
+
+The outline, every pin (place, layer and shape), the feed points and the port budgets are
+Release 1.4's; ``make check-interface OUTLINE=compact`` compares them with the released layout's.
 
 Outline
 -------
@@ -101,18 +116,19 @@ depend on the grade, but it does on the layout:
      - 199.8 ps
      - 155.5 ps
    * - compact, SS
-     - 269.9 ps
-     - 314.8 ps
-     - 246.1 ps
+     - 238.1 ps (Release 1.4: 269.9)
+     - 290.3 ps (314.8)
+     - 226.0 ps (246.1)
    * - compact, FF
-     - 181.5 ps
-     - 219.9 ps
-     - 168.2 ps
+     - 158.7 ps (181.5)
+     - 200.0 ps (219.9)
+     - 146.1 ps (168.2)
 
-The SRAM clock pins are clocked up to 65 ps (base) and 69 ps (compact) ahead of the latest
-register on purpose, to cover the SRAMs' 55 ps hold time; the spread of all clock pins stays
-within the 80 ps skew limit. For ``pclk`` the mean arrival is 83.5 ps at SS and 54.6 ps at FF
-in the base layout, and 103.7 and 69.8 ps in the compact one. The spare flops are ``clk``
+The SRAM clock pins are clocked ahead of the latest register on purpose, to cover the SRAMs'
+55 ps hold time: up to 65 ps in the base layout, and in the compact one between 27.5 and 64.3
+ps at SS (19.1 and 53.8 ps at FF); the spread of all clock pins stays within the 80 ps skew
+limit. For ``pclk`` the mean arrival is 83.5 ps at SS and 54.6 ps at FF in the base layout, and
+104.9 and 70.9 ps in the compact one. The spare flops are ``clk``
 sinks and lie within the registers' spread. Mean arrivals are from
 ``make try-views`` on the release build, the others from the project's clock check in the
 release sign-off.
@@ -126,7 +142,7 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers, as sign-off measures them.
 They are absolute and the same at both grades, so at 833 ps the block keeps 110 ps less of each
-than at 943 ps (plan, Port budgets). The port registers lie within 16.6 ps (base) and 18.4 ps
+than at 943 ps (plan, Port budgets). The port registers lie within 16.6 ps (base) and 26.7 ps
 (compact) of the mean arrival at every corner.
 An input budget is the time after that edge by which the chip delivers the signal at the pin,
 and an output budget is the time that the block takes from that edge to its pin. Minimum
@@ -225,30 +241,33 @@ stated figures (scaled by 1.20/1.06 for the faster grade), are:
    * - IR drop, VDD, of the 3% per rail that block and chip share
      - 2.44% (17.1 mV)
      - 2.15% (15.1 mV)
-     - 2.55% (17.8 mV)
-     - 2.25% (15.7 mV)
+     - 2.66% (18.6 mV)
+     - 2.35% (16.4 mV)
    * - IR drop, VSS
      - 2.33% (16.3 mV)
      - 2.06% (14.4 mV)
-     - 1.58% (11.1 mV)
-     - 1.39% (9.8 mV)
+     - 2.49% (17.4 mV)
+     - 2.20% (15.4 mV)
    * - power, total / SRAMs / standard cells (mW)
      - 91.2 / 72.8 / 18.35
      - 80.5 / 64.2 / 16.23
-     - 91.5 / 73.0 / 18.48
-     - 80.8 / 64.4 / 16.34
+     - 91.1 / 72.9 / 18.23
+     - 80.4 / 64.3 / 16.11
    * - standard cells: clock network / sequential / combinational / leakage (mW)
      - 6.86 / 6.74 / 4.76 / 0.10
      - 6.06 / 5.96 / 4.21 / 0.10
-     - 6.79 / 6.74 / 4.95 / 0.11
-     - 6.01 / 5.95 / 4.38 / 0.11
+     - 6.54 / 6.73 / 4.96 / 0.10
+     - 5.78 / 5.95 / 4.38 / 0.10
 
-The worst VDD drop of both layouts is at the lowest export buffer macro
-(``u_export.g_lane[0].u_rf.u_macro``, at the south-east corner). The base layout's worst VSS
-drop is under bank 0's band (north-west), the compact layout's in the clock gap at the south-west
-corner (``clkbuf_4_0__f_clk``). The chip's grid down to the feed points may therefore drop 0.45%
-on VDD and 0.67% on VSS at 1.20 GHz (the smaller of each rail's remainder over both layouts).
-Four engines draw about 366 mW at 1.20 GHz and 323 mW at 1.06 GHz.
+The base layout's worst VDD drop is at the lowest export buffer macro
+(``u_export.g_lane[0].u_rf.u_macro``, at the south-east corner) and its worst VSS drop under
+bank 0's band (north-west). The compact layout's worst drop on both rails is at a leaf buffer of
+its tree in the north band's fourth pin channel (``clkbuf_leaf_4_clk``, at (225.9, 163.9) um).
+With the compact layout of Release 1.5, the chip's grid down to the feed points may drop 0.34%
+on VDD and 0.51% on VSS at 1.20 GHz (the smaller of each rail's remainder over both layouts),
+against 0.45% and 0.67% that Release 1.4 left; this is an open item of the block, not a change
+of the shares.
+Four engines draw about 365 mW at 1.20 GHz and 322 mW at 1.06 GHz.
 
 Clock gates
 -----------
@@ -300,7 +319,9 @@ written from the final layout.
 Release 1.1 used two spares for the STALL_COUNT change below. Release 1.2 is an all-layer
 revision with that change in the RTL, so all 528 spares are free again, and they stay free in
 the Release 1.3 layout and in the compact layout of Release 1.4, which are placed afresh with
-them. Each layout has its own spare map, since the clusters stand at other places.
+them. Each layout has its own spare map, since the clusters stand at other places. The compact
+layout of Release 1.5 keeps Release 1.4's placement, so its spares stand where they stood, all
+free; its spare map is written again from its own final layout.
 
 Metal-only changes
 ------------------
@@ -396,7 +417,13 @@ From Release 1.2 the timing views read no port better than the block's own sign-
 and no port more than 15 ps worse, at SS setup and FF hold in both the functional and the shift
 mode, with the budgets counted from the mean clock arrival without the board-side driver
 (``clk`` 237.0 ps at SS and 161.8 ps at FF, ``pclk`` 68.6 and 47.7 ps, in the base layout;
-``clk`` 255.6 and 174.8 ps, ``pclk`` 85.0 and 61.5 ps, in the compact one). ``make handoff`` measures each port against the block and adds the difference
+``clk`` 223.8 and 152.0 ps, ``pclk`` 86.2 and 62.6 ps, in the compact one of Release 1.5). In
+the compact layout of Release 1.5, the ``exp_data`` outputs' setup at SS reads 11.6 to 20.9 ps
+worse in the views than in the block's own timing: the block's budgets count from sign-off's
+reference register, an export register whose clock path shares the tree with the other export
+registers, and the block's own timing takes up to 20.1 ps of reconvergence credit that the chip,
+timing the view against its own registers, does not get. The views' figure is the one to use;
+it is listed as an open item. ``make handoff`` measures each port against the block and adds the difference
 to the port's arcs where the tool's model read it better, and ``make try-views`` reads the
 written views back in both modes and fails on any optimistic port (run record of the timing
 views). No extra margin at the inputs is needed. The clock-to-output arcs do not carry the
