@@ -48,42 +48,64 @@ ffe_compact,bench_desc_per_clk,0.8882
 ffe_compact,bench_end_latency_clk,7
 ffe_compact,bench_workload_end_ns,55674.4
 ffe_compact,bench_workload_start_ns,24774.2
-ffe_compact,cell_area_um2,6713.16
+ffe_compact,cell_area_um2,6683.72
 ffe_compact,core_area_um2,52667.2
 ffe_compact,die_area_um2,54996.2
 ffe_compact,excepted_endpoints,320
 ffe_compact,exceptions,10
-ffe_compact,hold_slack_ns,0.01085
+ffe_compact,hold_slack_ns,0.010646
 ffe_compact,max_delays_ns,0.943
 ffe_compact,period_ns,0.943
-ffe_compact,power_mw,80.7706
-ffe_compact,setup_slack_ns,0.152223
-ffe_compact,stdcell_clock_power_mw,6.00756
-ffe_compact,stdcell_combinational_power_mw,4.3797
-ffe_compact,stdcell_power_mw,16.3411
-ffe_compact,stdcell_sequential_power_mw,5.95386
+ffe_compact,power_mw,80.4491
+ffe_compact,setup_slack_ns,0.16204
+ffe_compact,stdcell_clock_power_mw,5.78093
+ffe_compact,stdcell_combinational_power_mw,4.38341
+ffe_compact,stdcell_power_mw,16.1149
+ffe_compact,stdcell_sequential_power_mw,5.95054
 ffe_compact,synth_cells,33484
-ffe_compact,timed_endpoints,45642
-ffe_compact,wire_length_um,922325
+ffe_compact,timed_endpoints,45752
+ffe_compact,wire_length_um,899813
 ffe_compact_1g2,bench_cycles,59646
 ffe_compact_1g2,bench_desc_per_clk,0.8882
 ffe_compact_1g2,bench_end_latency_clk,7
 ffe_compact_1g2,bench_workload_end_ns,49209.2
 ffe_compact_1g2,bench_workload_start_ns,21913.5
-ffe_compact_1g2,cell_area_um2,6713.16
+ffe_compact_1g2,cell_area_um2,6683.72
 ffe_compact_1g2,core_area_um2,52667.2
 ffe_compact_1g2,die_area_um2,54996.2
 ffe_compact_1g2,excepted_endpoints,320
 ffe_compact_1g2,exceptions,10
-ffe_compact_1g2,hold_slack_ns,0.01085
+ffe_compact_1g2,hold_slack_ns,0.010646
 ffe_compact_1g2,max_delays_ns,0.833
 ffe_compact_1g2,period_ns,0.833
-ffe_compact_1g2,power_mw,91.5124
-ffe_compact_1g2,setup_slack_ns,0.042223
-ffe_compact_1g2,stdcell_clock_power_mw,6.79409
-ffe_compact_1g2,stdcell_combinational_power_mw,4.95287
-ffe_compact_1g2,stdcell_power_mw,18.4821
-ffe_compact_1g2,stdcell_sequential_power_mw,6.73517
+ffe_compact_1g2,power_mw,91.1493
+ffe_compact_1g2,setup_slack_ns,0.05204
+ffe_compact_1g2,stdcell_clock_power_mw,6.5381
+ffe_compact_1g2,stdcell_combinational_power_mw,4.95736
+ffe_compact_1g2,stdcell_power_mw,18.2269
+ffe_compact_1g2,stdcell_sequential_power_mw,6.73142
 ffe_compact_1g2,synth_cells,33484
-ffe_compact_1g2,timed_endpoints,45642
-ffe_compact_1g2,wire_length_um,922325
+ffe_compact_1g2,timed_endpoints,45752
+ffe_compact_1g2,wire_length_um,899813
+ffe_compact_eco,bench_cycles,59646
+ffe_compact_eco,bench_desc_per_clk,0.8882
+ffe_compact_eco,bench_end_latency_clk,7
+ffe_compact_eco,bench_workload_end_ns,49209.2
+ffe_compact_eco,bench_workload_start_ns,21913.5
+ffe_compact_eco,cell_area_um2,6683.72
+ffe_compact_eco,core_area_um2,52667.2
+ffe_compact_eco,die_area_um2,54996.2
+ffe_compact_eco,excepted_endpoints,320
+ffe_compact_eco,exceptions,10
+ffe_compact_eco,hold_slack_ns,0.010646
+ffe_compact_eco,max_delays_ns,0.833
+ffe_compact_eco,period_ns,0.833
+ffe_compact_eco,power_mw,91.1501
+ffe_compact_eco,setup_slack_ns,0.050423
+ffe_compact_eco,stdcell_clock_power_mw,6.53818
+ffe_compact_eco,stdcell_combinational_power_mw,4.95792
+ffe_compact_eco,stdcell_power_mw,18.2275
+ffe_compact_eco,stdcell_sequential_power_mw,6.73143
+ffe_compact_eco,synth_cells,33312
+ffe_compact_eco,timed_endpoints,45752
+ffe_compact_eco,wire_length_um,899949
