@@ -25,8 +25,9 @@ changes, against Release 1.4:
 * the static drop at 833 ps: 2.66% on VDD and 2.49% on VSS, 0.11% and 0.16% over the figures
   that Release 1.4 left to the chip's grid (Power);
 * power at the workload: 91.1 and 80.4 mW per engine, 0.4 and 0.3 mW less;
-* the hand-off views, the spare map and the netlist, all renewed; the spare cells stand where
-  they stood.
+* the hand-off views, the spare map and the netlist, all renewed; the spare clusters stand
+  where they stood, 65 of their 576 cells moved by at most 0.7 um when the new tree's and hold
+  repair's cells were legalized.
 
 The outline, every pin (place, layer and shape), the feed points and the port budgets are
 Release 1.4's; ``make check-interface OUTLINE=compact`` compares them with the released layout's.
@@ -320,8 +321,9 @@ Release 1.1 used two spares for the STALL_COUNT change below. Release 1.2 is an 
 revision with that change in the RTL, so all 528 spares are free again, and they stay free in
 the Release 1.3 layout and in the compact layout of Release 1.4, which are placed afresh with
 them. Each layout has its own spare map, since the clusters stand at other places. The compact
-layout of Release 1.5 keeps Release 1.4's placement, so its spares stand where they stood, all
-free; its spare map is written again from its own final layout.
+layout of Release 1.5 keeps Release 1.4's placement, so its clusters stand where they stood;
+65 of the 576 cells moved by at most 0.7 um when the new tree's and hold repair's cells were
+legalized, and all are free. Its spare map is written again from its own final layout.
 
 Metal-only changes
 ------------------

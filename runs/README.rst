@@ -215,3 +215,35 @@ are in the files named in the first column.
      - 0
      - 0
      - 6,713 (cells), 52,667 (core), 54,996 (die)
+   * - r20_compact_room, north band's lower group 19.6 um west, at 833 ps, tree step as Release 1.4
+     - routed, flow timing
+     - +34.1 (flow)
+     - 0
+     - +9.8 (FF, flow)
+     - 0
+     - 0
+     - 6,697 (cells), 52,667 (core), 54,996 (die)
+   * - r21_compact_tree, runs 1 to 9 on Release 1.4's placement, at 833 ps
+     - routed, flow timing (run 3 to the tree step only)
+     - +23.4 to +54.4 (flow)
+     - 0
+     - +1.9 to +11.1 (FF, flow)
+     - 0
+     - 0
+     - 6,683 to 6,726 (cells)
+   * - r22_compact_closure (468d6bf, release 1.5), compact layout, both configurations
+     - sign-off SIGNOFF PASS at 833 and 943 ps (working build, --record)
+     - +52.0 (833 ps), +162.0 (943 ps)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 6,684 (cells), 52,667 (core), 54,996 (die)
+   * - r23_compact_eco_rehearsal, metal-only change on the compact layout of 468d6bf's build
+     - sign-off SIGNOFF PASS (ffe_compact_eco, 29 passed)
+     - +50.4
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 6,684 (cells), 54,996 (die)

@@ -143,4 +143,8 @@ figure is the one the chip will see. Without the port leaves' resizing (tree run
 moved and the views still read 20.6 ps worse. The miss stays open in ``tb/pending``; the views'
 other ports are within 12.4 ps.
 
+The hand-off manifest and the spare map of the release build are in ``r22_handoff/``. The
+spare clusters stand where Release 1.4 put them; 65 of their 576 cells moved by at most 0.7 um
+when the new tree's and hold repair's cells were legalized, and all 528 spares are free.
+
 Not run: the SLVT breakdown by class for the new layout.
