@@ -8,12 +8,34 @@ with two bank pipelines and 24 SRAM macros. It comes in two speed grades from on
 netlist: clk at 1.20 GHz (833 ps), which each layout is closed at, and at 1.06 GHz (943 ps).
 The netlist has two layouts: the base layout of Release 1.3 (die 63,722 um2) and, from Release
 1.4, a compact derivative on the chip's smaller place for each engine (die 54,996 um2, at most
-55,000 um2), with the same pin edges and targets. The chip carries four engines, one per
-400GbE port.
+55,000 um2), with the same pin edges and targets, revised on all layers in Release 1.5. The chip
+carries four engines, one per 400GbE port.
 
 The base layout of Release 1.3:
 
 ![Placed layout of Release 1.3 with its standard cells in grey: bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the logic in the centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/placed.png)
+
+**Release 1.5** revises the compact layout on all layers, with Release 1.3's netlist and
+Release 1.4's outline, pins, feed phase and placement, and leaves the base layout as it was. Its
+commit is 468d6bf. A whole `make signoff-all SIGNOFF_ARGS=--release` from a clean checkout of 468d6bf with an
+empty build folder, with nothing else running, built both layouts from synthesis to GDS, ran
+the project's own checks on each (all passed, the four open items of the compact layout
+printed as listed failures), wrote each layout's hand-off views and ended with exit 0 in 71
+minutes on this machine's 15 cores: **SIGNOFF PASS** for `signoff/ffe_1g2.toml`,
+`signoff/ffe.toml`, `signoff/ffe_compact_1g2.toml` and `signoff/ffe_compact.toml`, 29 checks
+passed in each, `lock` and `record` among them (`runs/r22_compact_closure/release_verdicts.txt`).
+The base layout's final def, v and odb are identical to Release 1.3's, and the compact
+layout's to those of the working build in another folder, whose sign-off runs with `--record`
+renewed the compact rows of `runs/signoff.csv`. The metal-only rehearsal on that working build
+ended in **SIGNOFF PASS** for `signoff/ffe_compact_eco.toml` (29 passed). Commits after 468d6bf
+change documents, pictures and run records only. The records are `runs/r20_compact_room.rst` (the north
+band's west end), `runs/r21_compact_tree.rst` (the tree's cause and fix),
+`runs/r22_compact_closure.rst` (closure, hold, power and drop, hand-off) and
+`runs/r23_compact_eco_rehearsal.rst` (a metal-only change rehearsed to a sign-off verdict).
+Four of the compact layout's own targets are open: the registers' spread, the hold cells' count,
+the drop against the chip's shares and the views' pessimism on `exp_data` (below).
+
+![Routed compact layout of Release 1.5: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge above it, the logic in the 30.7 um centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/compact_routed.png)
 
 **Release 1.4** adds the compact derivative, a second layout of Release 1.3's netlist, and
 leaves the base layout as it was. Its commit is 6db2a80. A whole `make signoff-all
@@ -39,7 +61,8 @@ Which commit and make target build which layout: `make signoff` builds the base 
 (`build/`) and signs it off with `signoff/ffe_1g2.toml` and `signoff/ffe.toml`; `make signoff
 OUTLINE=compact` builds the compact layout (`build/compact/`) and signs it off with
 `signoff/ffe_compact_1g2.toml` and `signoff/ffe_compact.toml`; `make signoff-all` does both.
-Release 1.4 is 6db2a80 (both layouts), and the base layout of 6db2a80 is Release 1.3's.
+Release 1.5 is 468d6bf (both layouts) and Release 1.4 is 6db2a80 (both layouts); the base
+layout of both is Release 1.3's.
 
 ![Placed compact layout of Release 1.4 with its standard cells in grey: the same arrangement as the base layout on a 265.0 x 198.7 um core, bank 0's SRAM band along the north edge with the descriptor pin gap in its middle, bank 1's band along the south edge with the 24 um APB and scan pin gap and the clk pins at its west end, the export buffer stack at the south-east corner, the 30.7 um centre band and the pin channels, and the 48 spare-cell clusters as numbered red dots](runs/compact_placed.png)
 
@@ -85,6 +108,36 @@ commit rebuilds that release with `make signoff`.
 The specification is in `doc/` (the plan with floorplan, clocking, power recovery and spare
 cells, the interface, the design review and the integration notes), the run records in
 `runs/`.
+
+## What changed in Release 1.5
+
+* The compact layout is revised on all layers with Release 1.3's netlist; its outline, pins
+  (positions and layers) and feed phase are Release 1.4's. The compact floorplan places its
+  signal pins from the released layout's reference (`signoff/ffe_compact_interface.json`),
+  and `make check-interface` holds the die area, every pin and the feed points of either layout
+  to its reference (`scripts/check_interface.py`, with a case per kind of change). The base
+  layout is unchanged and rebuilds identical to Release 1.3's.
+* Room (`runs/r20_compact_room.rst`): moving the north band's lower group 19.6 um west into the
+  empty west end eased congestion and the export side's SLVT cells, but cost the port classes
+  about 20 ps of placed slack and the tree a level; it is not used, and the placement stays
+  Release 1.4's.
+* Clock tree (`runs/r21_compact_tree.rst`): the cause of the compact tree's extra buffers was
+  found with `scripts/clock_tree_figures.py` (95 of 306 place groups reaching round a macro,
+  207 buffers below the gate copies against 86 in the base). Each gate's registers are now
+  parted by floorplan region before the place groups, copies sized down by the tree builder
+  take their size back, and the port registers' leaf buffers are resized toward the mean
+  arrival instead of tapped higher. All are outline settings; the base's tree step is as it was.
+* Hold: the repair keeps 42 ps of setup, and a touch-up stage (`flow/route_touchup.tcl`) gives
+  the last ends under the margin on sign-off's extraction a delay cell each (compact only).
+* The clock check reports the registers' spread and the SRAM clocks' lead window, and the hold
+  report bounds the delay-cell count; each with a case that fails.
+* Metal-only changes work on either layout (`ECO_PATCHES` on the command line,
+  `signoff/ffe_compact_eco.toml` with its locked limits and the compact final layout as frozen
+  start), rehearsed to a sign-off verdict with a change kept under `tests/eco_rehearsal`
+  (`runs/r23_compact_eco_rehearsal.rst`).
+* `make signoff-all` runs the two layouts' checks and sign-off side by side.
+* Review rows T1 to T5; integration notes with the new clock arrivals, power and drop and the
+  list of changes for the chip.
 
 ## What changed in Release 1.4
 
@@ -237,61 +290,64 @@ specification's.
 Power at the workload, with the SRAMs at their stated figures, is 91.2 mW at 833 ps (72.8 mW
 SRAMs) and 80.5 mW at 943 ps (64.2 mW SRAMs).
 
-### Compact layout (Release 1.4)
+### Compact layout (Release 1.5)
 
-Figures from the sign-off of Release 1.4 (release build of 6db2a80) and the project's own
-checks in the same run, for the compact layout. Rows from "setup at SS, func, at least" on are
-the job's own targets (Release 1.3's); the others are the specification's, with the die area
-at most the chip's 55,000 um2.
+Figures from the sign-off of Release 1.5 (the working build of its layout, whose final def, v and odb equal the release build's) and the project's own checks on the same
+layout. Rows from "setup at SS, func, at least" on are the job's own targets, with Release 1.4's
+figure beside them; the others are the specification's, with the die area at most the chip's
+55,000 um2.
 
 1.2 GHz grade, `signoff/ffe_compact_1g2.toml`:
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 833 ps | no negative slack | +42.2 ps (func), +246.1 ps (shift) | met |
-| hold at SS and FF, both modes | no negative slack | +29.1 ps (SS), +10.8 ps (FF) | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 833 ps | no negative slack | +52.0 ps (func), +243.7 ps (shift) | met |
+| hold at SS and FF, both modes | no negative slack | +28.2 ps (SS), +10.6 ps (FF) | met |
 | crossings between clk and pclk | bounded at 0.833 ns | 0.833 ns, sign-off sdc | met |
 | port budgets (425 ps descriptors, 470 ps export, 4 ns APB and shift) | absolute, as stated | in the constraints; sign-off sdc and slack pass | met |
-| clk insertion delay, every sink, SS and FF | at most 350 ps | 314.8 ps (SS), 219.9 ps (FF), project's check | met |
-| clk skew, registers, spare flops and SRAM clock pins | at most 80 ps | 68.7 ps (SS), 51.7 ps (FF), project's check | met |
-| clock-pin slew at TT | at most 60 ps | 39.7 ps, sign-off clocks | met |
-| SLVT share of instances | at most 28% | 7.4% (6.1% in the base layout) | met |
-| static IR drop per rail, SRAM powers scaled by 1.20/1.06 | at most 3% | 2.55% VDD (17.8 mV, lowest export buffer macro), 1.58% VSS (south-west clock gap); estimate | met |
+| clk insertion delay, every sink, SS and FF | at most 350 ps | 290.3 ps (SS), 200.0 ps (FF), project's check | met |
+| clk skew, registers, spare flops and SRAM clock pins | at most 80 ps | 64.3 ps (SS), 53.8 ps (FF), project's check | met |
+| clock-pin slew at TT | at most 60 ps | 44.0 ps, sign-off clocks | met |
+| SLVT share of instances | at most 28% | 6.9% | met |
+| static IR drop per rail, SRAM powers scaled by 1.20/1.06 | at most 3% | 2.66% VDD (18.6 mV), 2.49% VSS (17.4 mV), both at `clkbuf_leaf_4_clk`; estimate | met |
 | descriptor rate, 64-byte frames, uniform slots | at least 0.6 per clock | 0.888 | met |
 | end descriptor to first export beat | at most 8 clocks | 7 | met |
 | die area, the chip's place for each engine | at most 55,000 um2 | 54,996.2 um2 (270.864 x 203.040 um) | met |
 | geometry above M7 in the GDS | none | none | met |
-| placed cells | about 50,000 (estimate) | 42,102, of them 576 spares and ties and 619 hold delay cells | -- |
-| setup at SS, func, at least | +20 ps | +42.2 ps | met |
-| hold at FF, both modes, at least | +10 ps | +10.8 ps | met |
-| hold delay cells | at most 1.2 times the need for 10 ps | 619 against 615 (1.01), `make hold-report` | met |
-| clk insertion at SS, every sink | at most 320 ps | 314.8 ps, project's check | met |
-| clk skew, every sink | at most 80 ps | 68.7 ps, project's check | met |
-| flow against sign-off, FF hold and SS setup | within 1 ps | 0.15 ps and 0.2 ps | met |
-| fit at the floorplan, with the spares | at most 61% (the derivative's stop) | 59.55% | met |
-| port registers from the mean clock arrival | within 37.2 ps (sign-off's bar 41.65 ps) | 18.4 ps at SS, 18.7 ps at FF | met |
-| standard-cell power at the workload, TT, 833 ps | at most 25.5 mW | 18.48 mW (clock network 6.79, sequential 6.74, combinational 4.95) | met |
-| timing views against the block's own timing, every port, SS setup and FF hold, both modes | none optimistic, none over 15 ps pessimistic | 0.05 to 6.60 ps pessimistic, `make try-views OUTLINE=compact` | met |
+| placed cells | about 50,000 (estimate) | 41,923, of them 576 spares and ties and 726 hold delay cells | -- |
+| outline, pins and feed points | as Release 1.4 gave them | equal, `make check-interface OUTLINE=compact` | met |
+| setup at SS, func, at least | +40 ps (Release 1.4: +42.2) | +52.0 ps | met |
+| hold at FF, both modes, at least | +10 ps (+10.8) | +10.6 ps | met |
+| clk insertion at SS, every sink | at most 300 ps (314.8) | 290.3 ps, project's check | met |
+| clk skew, every sink | at most 80 ps (68.7) | 64.3 ps, project's check | met |
+| registers' spread at SS | at most 35.0 ps (35.0) | 48.5 ps, project's check | open |
+| SRAM clock lead before the latest register | stated as a window (38.7 to 68.7 ps) | 27.5 to 64.3 ps at SS, 19.1 to 53.8 ps at FF | stated |
+| hold delay cells | at most 1.2 times the need for 10 ps, and at most 700 (619) | 726 against 714 (1.02), `make hold-report` | open (count) |
+| static drop at 833 ps, the shares left to the chip | VDD at most 2.55%, VSS at most 2.33% (2.55%, 1.58%) | 2.66%, 2.49% | open |
+| power per engine at the workload, 833 ps | at most 91.5 mW (91.5) | 91.1 mW (72.9 mW SRAMs) | met |
+| clock-network power, 833 ps | at most 6.79 mW (6.79) | 6.54 mW | met |
+| port registers from the mean clock arrival | within 37.2 ps (18.4) | 26.7 ps at SS, 23.4 ps at FF | met |
+| SLVT share | at most 7.4% (7.4%) | 6.9% | met |
+| flow against sign-off, FF hold and SS setup | within 1 ps (0.15, 0.2) | 0.35 ps and 0.04 ps | met |
+| standard-cell power at the workload, TT, 833 ps | at most 25.5 mW (18.48) | 18.23 mW (clock network 6.54, sequential 6.73, combinational 4.96) | met |
+| timing views against the block's own timing, every port, SS setup and FF hold, both modes | none optimistic, none over 15 ps pessimistic | none optimistic; 112 checks of `exp_data` setup 11.6 to 20.9 ps pessimistic, the rest within 12.4 ps, `make try-views OUTLINE=compact` | open |
+| mean register arrival, published for the chip | stated (269.9 ps SS, 181.5 ps FF) | 238.1 ps at SS, 158.7 ps at FF | stated |
 
 1.06 GHz grade, `signoff/ffe_compact.toml` (same layout; rows that do not depend on the period are as above):
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| setup at SS, 943 ps | no negative slack | +152.2 ps (func), +356.1 ps (shift) | met |
-| hold at SS and FF, both modes | no negative slack | +29.1 ps (SS), +10.8 ps (FF) | met |
+| setup at SS, 943 ps | no negative slack | +162.0 ps (func), +353.7 ps (shift) | met |
+| hold at SS and FF, both modes | no negative slack | +28.2 ps (SS), +10.6 ps (FF) | met |
 | crossings between clk and pclk | bounded at 0.943 ns | 0.943 ns | met |
-| static IR drop per rail, stated SRAM powers | at most 3% | 2.25% VDD (15.7 mV), 1.39% VSS; estimate | met |
+| static IR drop per rail, stated SRAM powers | at most 3% | 2.35% VDD (16.4 mV), 2.20% VSS; estimate | met |
 | descriptor rate / end-to-header latency | at least 0.6 / at most 8 clocks | 0.888 / 7 | met |
 | die area | at most 55,000 um2 | 54,996.2 um2 | met |
-| port registers from the mean clock arrival | sign-off's bar 47.15 ps | 18.4 ps | met |
-| setup at SS, func (Release 1.2's own target) | at least +40 ps | +152.2 ps | met |
-| hold at FF, both modes (Release 1.2's own target) | at least +10 ps | +10.8 ps | met |
-| standard-cell power at the workload, TT, 943 ps | at most 22.5 mW | 16.34 mW (clock network 6.01, sequential 5.95, combinational 4.38) | met |
-
-Power at the workload is 91.5 mW at 833 ps (73.0 mW SRAMs) and 80.8 mW at 943 ps (64.4 mW
-SRAMs).
-
-![Routed compact layout of Release 1.4: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge above it, the logic in the 30.7 um centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/compact_routed.png)
+| port registers from the mean clock arrival | sign-off's bar 47.15 ps | 26.7 ps | met |
+| setup at SS, func (Release 1.2's own target) | at least +40 ps | +162.0 ps | met |
+| hold at FF, both modes (Release 1.2's own target) | at least +10 ps | +10.6 ps | met |
+| power per engine at the workload, 943 ps | at most 80.8 mW (80.8) | 80.4 mW (64.3 mW SRAMs) | met |
+| standard-cell power at the workload, TT, 943 ps | at most 22.5 mW | 16.11 mW (clock network 5.78, sequential 5.95, combinational 4.38) | met |
 
 ![Routed layout of Release 1.3: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge, the logic in the centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/routed.png)
 
@@ -321,21 +377,51 @@ layout rebuilt identical to Release 1.3's; the feasibility record of two floorpl
 floorplan, grid and spares of the compact outline with the floorplan check's new rules; closure
 at 833 ps with every job target met; power and IR at both grades; views of the compact layout
 passing `make try-views`; the review rows C1 to C4; sign-off of both layouts at both grades;
-CI with both layouts.
+CI with both layouts. For Release 1.5: the pins, outline and feed points held to Release 1.4's
+by a check that fails on a moved pin; the room at the north band's west end tried and not used,
+with its record; the tree's cause found on the frozen placement and fixed there, with insertion
+at 290.3 ps against 300, skew, setup, hold, SLVT share, power and clock-network power within
+the job's targets; the hold touch-up; views and integration notes with the new clock arrivals;
+the compact ECO configuration and a rehearsal change through the ECO stops, the own checks and
+sign-off; the review rows T1 to T5; sign-off of both layouts at both grades.
 
 Open, and the weaknesses known:
 
-* The compact layout's clk insertion keeps 5.2 ps of the 320 ps target. Its tree has 25% more
-  buffers and 19% more wire than the base's at the same sinks, and the cause is not isolated
-  (`runs/r19_compact_closure.rst`). At a 20 um APB gap it missed (323.5 ps, skew 84.2 ps), so
-  a change of netlist or placement should be judged at the final clock check.
-* The compact layout's SLVT share is 7.4% (6.1% in the base), the rise on the export side
-  (output stage, buffer writes, gather registers), whose room at the north band's east end and
-  in front of the stack is smaller. The 31.6 um at the north band's west end stays empty; moving
-  the descriptor gap west to share it was not tried in the chosen outline.
+* The compact layout's registers spread over 48.5 ps at SS, against the job's 35.0 ps. Three
+  tree runs missed it (47.4, 48.5 and 43.3 ps; `runs/r21_compact_tree.rst`): the regions give
+  gate copies of unequal loads, the ungated counter leaves come earlier than any gated register,
+  and each step that moved both ends changed the tree builder's topology. Listed in `tb/pending`;
+  the project's clock check prints it as a listed failure.
+* The compact layout has 726 hold delay cells against the job's 700 (1.02 times the need, which
+  is met), 334 of them at the SRAM inputs, since the 56 ps macro clock lead leaves some SRAM
+  clocks close to the registers. A 64 ps lead (taps two or one level up) or a 60 ps lead took
+  fewer cells but put the latest sink at 308.6, 304.7 or 300.2 ps. Listed in `tb/pending`.
+* The compact layout's static drop at 833 ps is 2.66% on VDD and 2.49% on VSS, within the 3%
+  limit but over the shares given to the chip (2.55% and 2.33%): the chip's grid keeps 0.34%
+  and 0.51% instead of 0.45% and 0.67%. Both worst nodes are at one leaf buffer of the new tree
+  in the north band's fourth pin channel. No change was tried before the release. Listed in
+  `tb/pending`, and stated in the integration notes.
+* The compact views read the `exp_data` outputs' setup 11.6 to 20.9 ps worse than the block's
+  own timing, over the 15 ps bound: the block's budgets count from sign-off's reference
+  register, now an export register, and its own timing takes up to 20.1 ps of reconvergence
+  credit that a view cannot carry (`runs/r22_compact_closure.rst`). Two layouts were tried.
+  Listed in `tb/pending`; the views check prints the ports and still fails on any optimistic one.
+* The mean clock arrival of the compact layout moved 31.8 ps earlier at SS and 22.8 ps at FF;
+  a chip balanced to Release 1.4 must be balanced again (integration notes).
+* The hold touch-up stage runs on the compact layout only, and the tree fix is set for the
+  compact outline only, so that the base layout stays Release 1.3's; the base's tree has 60
+  groups reaching round a macro and was not changed.
+* The room at the north band's west end was judged with one shift (19.6 um); its tree gained
+  a level, and no run separated the placement's effect from the tree builder's.
+* Four of the compact tree's leaf buffers (ten in the base) drive nothing, left where the
+  macro-gate step moved a gate to a tap (seen by `scripts/clock_tree_figures.py`, not traced in
+  the flow).
+* The ECO stage times the change with the layout tool's own extraction, which read hold at FF
+  7.6 ps on the rehearsal's layout where sign-off read the figure of the record
+  (`runs/r23_compact_eco_rehearsal.rst`); sign-off is the judge.
+
 * Each floorplan sketch was laid out once, and the congestion maps come from OpenROAD's router,
   not the layout tool's, which reported no overflow for either.
-* The metal-only ECO targets take `OUTLINE` but have been run on the base layout only.
 * `flow/outline_compact_raised.tcl` (the second sketch) is kept for its record only: it has no
   feed-point file of its own, so its floorplan check fails on the missing file.
 
@@ -400,30 +486,36 @@ The other holds synthesis and then, side by side, the base layout through the sp
 the 1.2 GHz grade with the equivalence of the synthesized and the placed netlists with the RTL,
 the early sign-off on the placed design with `signoff/ffe_1g2.toml` and the floorplan and scan
 check, and the compact layout through the spare cells with its floorplan and scan check. On a
-clean clone of a2aaf5e with an empty home folder it took 4 minutes 35 seconds, with a sign-off
-run of another build sharing the machine (4 minutes 7 seconds in Release 1.3, with the base
-layout only).
+clean clone of 8e7ef7b with an empty home folder it took 4 minutes 59 seconds, with a sign-off
+run of another build sharing the machine (4 minutes 35 seconds for Release 1.4).
 
 `OUTLINE=compact` on any layout target (`make place`, `route`, `gds`, `check-floorplan`,
 `check-layout`, `hold-report`, `handoff`, `try-views`, `picture`, `signoff`) takes the compact
 layout, in `build/compact/`; without it the target takes the base layout. `make signoff`
 rebuilds everything from synthesis to GDS at the 1.2 GHz grade's constraints,
-runs the project's own checks (floorplan and scan, clock tree with the 320 ps target, SLVT
-share, top layer, scan shift, control outputs, the hold report with its 1.2 bound, the
+runs the project's own checks (floorplan and scan, the outline, pins and feed points against
+the released layout's (`make check-interface`), clock tree with the 320 ps target (300 ps and
+the registers' 35.0 ps spread for the compact layout), SLVT share, top layer, scan shift,
+control outputs, the hold report with its 1.2 bound (and 700 cells for the compact layout), the
 clock-gate check and its cases, the bench's failing copies, the bank proofs and `make
 rtl-equal`), writes the hand-off views (`make handoff`), reads them back (`make try-views`) and
 runs sign-off with both configurations of the layout, `signoff/ffe_1g2.toml` and then
 `signoff/ffe.toml` (or `signoff/ffe_compact_1g2.toml` and `signoff/ffe_compact.toml`). On
 this machine's 15 cores that took 61 minutes for Release 1.3. `make signoff-all` builds both
-layouts side by side after synthesis and signs off each, the checks of the RTL and bench with
-the base layout only: 109 minutes for Release 1.4, with other runs sharing the machine. `make rtl-equal` proves the RTL and the
+layouts side by side after synthesis and then runs the two layouts' checks and sign-off side by
+side, the checks of the RTL and bench with the base layout only: 71 minutes for
+Release 1.5 (109 minutes for Release 1.4, one layout after the other, with other runs sharing
+the machine). An own check's miss listed in `tb/pending` under its layout's key (for example
+`compact_register_spread`) is printed as a failure and not counted. `make rtl-equal` proves the RTL and the
 synthesized netlist equal to Release 1.2.1's RTL, register by register, and needs the
 repository's history. `make hold-report` breaks the hold delay cells down by class,
 `make try-views` reads the hand-off views back as a user would, `make bank-proofs` proves
 whether a change of the bank (a patch listed in `formal/bank_changes.txt`) can show at any bank
 output, and `make model` runs the Murphi models (outside CI). A metal-only change goes through `make eco-layout`, `make
-eco-stops` and `make eco-signoff` with its own patches in `eco/` and its own sign-off
-configuration (integration notes, Metal-only changes).
+eco-stops` and `make eco-signoff` on either layout (`OUTLINE`), with its own patches (in `eco/`,
+or named by `ECO_PATCHES`) and its own sign-off configuration (integration notes, Metal-only
+changes); the compact layout's rehearsal is `make eco-signoff OUTLINE=compact
+ECO_PATCHES="$(ls tests/eco_rehearsal/*.patch | tr '\n' ' ')"`.
 
 ## Tools
 
