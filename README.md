@@ -19,8 +19,8 @@ The base layout of Release 1.3:
 Release 1.4's outline, pins, feed phase and placement, and leaves the base layout as it was. Its
 commit is 468d6bf. A whole `make signoff-all SIGNOFF_ARGS=--release` from a clean checkout of 468d6bf with an
 empty build folder, with nothing else running, built both layouts from synthesis to GDS, ran
-the project's own checks on each (all passed, the four open items of the compact layout
-printed as listed failures), wrote each layout's hand-off views and ended with exit 0 in 71
+the project's own checks on each (all passed; the compact layout's spread, hold-cell count
+and views' pessimism printed as listed failures), wrote each layout's hand-off views and ended with exit 0 in 71
 minutes on this machine's 15 cores: **SIGNOFF PASS** for `signoff/ffe_1g2.toml`,
 `signoff/ffe.toml`, `signoff/ffe_compact_1g2.toml` and `signoff/ffe_compact.toml`, 29 checks
 passed in each, `lock` and `record` among them (`runs/r22_compact_closure/release_verdicts.txt`).
