@@ -486,8 +486,8 @@ The other holds synthesis and then, side by side, the base layout through the sp
 the 1.2 GHz grade with the equivalence of the synthesized and the placed netlists with the RTL,
 the early sign-off on the placed design with `signoff/ffe_1g2.toml` and the floorplan and scan
 check, and the compact layout through the spare cells with its floorplan and scan check. On a
-clean clone of 8e7ef7b with an empty home folder it took 4 minutes 59 seconds, with a sign-off
-run of another build sharing the machine (4 minutes 35 seconds for Release 1.4).
+clean clone of 24e8301 with an empty home folder and nothing else running it took 4 minutes 53
+seconds (4 minutes 35 seconds for Release 1.4).
 
 `OUTLINE=compact` on any layout target (`make place`, `route`, `gds`, `check-floorplan`,
 `check-layout`, `hold-report`, `handoff`, `try-views`, `picture`, `signoff`) takes the compact
