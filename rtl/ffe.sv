@@ -44,6 +44,16 @@ module ffe #(
     presetn_sync2_n <= presetn_sync1_n;
   end
 
+  // apb_presetn as the clk domain sees it, taken from the pin, because the pclk side's
+  // flops hold any value until pclk runs
+  logic presetn_clk_n;
+
+  ffe_pin_sync u_sync_presetn_clk (
+    .clk (clk),
+    .pin (apb_presetn),
+    .q   (presetn_clk_n)
+  );
+
   // configuration and counter signals
   logic        cfg_enable;
   logic [5:0]  cfg_limit;
@@ -110,6 +120,8 @@ module ffe #(
     .presetn          (presetn_sync2_n),
     .clk              (clk),
     .rst_n            (rst_sync2_n),
+    .rst_pin_n        (rst_n),
+    .presetn_clk_n    (presetn_clk_n),
     .cfg_enable       (cfg_enable),
     .cfg_limit        (cfg_limit),
     .cfg_gap_unit     (cfg_gap_unit),

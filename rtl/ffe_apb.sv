@@ -1,7 +1,8 @@
 // APB3 slave with the configuration registers. Every output comes from a flop: an access is
 // decoded in the cycle it is first seen with psel, and answered in the next. A counter read
 // holds apb_pready low through a whole four-phase snapshot handshake, and the handshake is
-// therefore idle again when the access completes.
+// therefore idle again when the access completes. An access that the master drops (psel low
+// before it completes, as at apb_presetn) ends at once, and its handshake runs on by itself.
 module ffe_apb (
   input  logic        pclk,
   input  logic        presetn,
@@ -43,6 +44,8 @@ module ffe_apb (
   logic [9:0]  word;
   logic        start;
   logic        finish;
+  logic        abandon;
+  logic        handshake_idle;
   logic        is_counter;
   logic        is_mapped;
   logic        limit_ok;
@@ -58,8 +61,10 @@ module ffe_apb (
 
   // decode
   assign word   = apb_paddr[11:2];
-  assign start  = apb_psel & ~busy;
-  assign finish = apb_psel & apb_penable & ready_q;
+  assign handshake_idle = ~cnt_req & ~cnt_captured;
+  assign start   = apb_psel & ~busy & handshake_idle;
+  assign finish  = apb_psel & apb_penable & ready_q;
+  assign abandon = busy & ~apb_psel;
 
   assign is_mapped  = word <= WORD_LAST;
   assign is_counter = (word >= WORD_COUNTER) & is_mapped;
@@ -100,18 +105,17 @@ module ffe_apb (
   // access control and response
   always_ff @(posedge pclk) begin
     if (!presetn_local) begin
-      busy         <= 1'b0;
-      cnt_pending  <= 1'b0;
-      cnt_captured <= 1'b0;
-      cnt_req      <= 1'b0;
-      ready_q      <= 1'b0;
-      error_q      <= 1'b0;
-      rdata_q      <= 32'd0;
-    end else if (finish) begin
-      busy    <= 1'b0;
-      ready_q <= 1'b0;
-      error_q <= 1'b0;
-      rdata_q <= 32'd0;
+      busy        <= 1'b0;
+      cnt_pending <= 1'b0;
+      ready_q     <= 1'b0;
+      error_q     <= 1'b0;
+      rdata_q     <= 32'd0;
+    end else if (finish | abandon) begin
+      busy        <= 1'b0;
+      cnt_pending <= 1'b0;
+      ready_q     <= 1'b0;
+      error_q     <= 1'b0;
+      rdata_q     <= 32'd0;
     end else if (start) begin
       busy <= 1'b1;
       if (apb_pwrite) begin
@@ -126,16 +130,28 @@ module ffe_apb (
       end
     end else if (cnt_pending) begin
       if (cnt_req & cnt_ack) begin
-        cnt_req      <= 1'b0;
-        cnt_captured <= 1'b1;
-        rdata_q      <= cnt_value;
+        rdata_q <= cnt_value;
       end else if (cnt_captured & ~cnt_ack) begin
-        cnt_pending  <= 1'b0;
-        cnt_captured <= 1'b0;
-        ready_q      <= 1'b1;
-      end else if (~cnt_captured & ~cnt_req & ~cnt_ack) begin
-        cnt_req <= 1'b1;
+        cnt_pending <= 1'b0;
+        ready_q     <= 1'b1;
       end
+    end
+  end
+
+  // Snapshot handshake. A request, once raised, completes all four phases even when its
+  // access is abandoned, and no access starts until it has, so that a later read never takes
+  // the snapshot or the acknowledge of an earlier one.
+  always_ff @(posedge pclk) begin
+    if (!presetn_local) begin
+      cnt_req      <= 1'b0;
+      cnt_captured <= 1'b0;
+    end else if (cnt_req & cnt_ack) begin
+      cnt_req      <= 1'b0;
+      cnt_captured <= 1'b1;
+    end else if (cnt_captured & ~cnt_ack) begin
+      cnt_captured <= 1'b0;
+    end else if (cnt_pending & ~abandon & handshake_idle & ~cnt_ack) begin
+      cnt_req <= 1'b1;
     end
   end
 

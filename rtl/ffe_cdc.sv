@@ -2,12 +2,16 @@
 // crosses by back-to-back transfers: the pclk side freezes a copy of the registers while its
 // request is high, and the clk side captures it on the request's synchronized rising edge. A
 // counter read raises its own request, and the clk side samples the selected counter into a
-// snapshot register and acknowledges.
+// snapshot register and acknowledges. The clk side answers neither request while apb_presetn
+// is low at the pin, since the pclk side's request and held data are only valid once its reset
+// has acted.
 module ffe_cdc (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
+  input  logic        presetn_clk_n,
   input  logic        cfg_enable,
   input  logic [5:0]  cfg_limit,
   input  logic [4:0]  cfg_gap_unit,
@@ -39,6 +43,7 @@ module ffe_cdc (
   logic        cfg_ack_clk;
   logic        cfg_capture;
   logic        cnt_req_sync;
+  logic        cnt_take;
   logic        cnt_ack_clk;
   logic [31:0] cnt_snapshot;
 
@@ -105,10 +110,10 @@ module ffe_cdc (
 
   // The acknowledge follows the request even during rst_n, to keep the pclk side from stalling.
   always_ff @(posedge clk) begin
-    cfg_ack_clk <= cfg_req_sync;
+    cfg_ack_clk <= cfg_req_sync & (cfg_ack_clk | presetn_clk_n);
   end
 
-  assign cfg_capture = cfg_req_sync & ~cfg_ack_clk;
+  assign cfg_capture = cfg_req_sync & ~cfg_ack_clk & presetn_clk_n;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -133,10 +138,14 @@ module ffe_cdc (
 
   // rst_n clears neither the snapshot nor its acknowledge, because a read in progress must
   // still return a whole value. A read that is not yet acknowledged waits while the clk
-  // domain is in reset, so that no counter value is taken from logic held in reset.
+  // domain is in reset, so that no counter value is taken from logic held in reset. The pin
+  // joins the local copy here, because at the first edges after clk starts the copy still
+  // holds its power-up value while the pin is low.
+  assign cnt_take = cnt_req_sync & ~cnt_ack_clk & rst_local_n & rst_pin_n & presetn_clk_n;
+
   always_ff @(posedge clk) begin
-    cnt_ack_clk <= cnt_req_sync & (cnt_ack_clk | rst_local_n);
-    if (cnt_req_sync & ~cnt_ack_clk & rst_local_n)
+    cnt_ack_clk <= cnt_req_sync & (cnt_ack_clk | cnt_take);
+    if (cnt_take)
       cnt_snapshot <= cnt_value_clk;
   end
 
