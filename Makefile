@@ -593,15 +593,17 @@ bank-proofs:
 	  cat $$result; tail -n 1 $$result | grep -q ': FAIL' && status=1; \
 	done; exit $$status
 
-# The RTL of Release 1.3 against Release 1.2.1's (commit 8d6dd51): the export and the
-# counters were restructured with the same registers, so every register and output must
-# be the same function, and the synthesized netlist must equal the older RTL too. Needs
-# the repository's history.
+# The export and the counters against Release 1.2.1's (commit 8d6dd51): Release 1.3
+# restructured both with the same registers, so every register and output must be the same
+# function, and the synthesized netlist must equal the RTL with those two units as Release
+# 1.2.1 wrote them. Needs the repository's history.
 RELEASE_1_2_1 := 8d6dd51
 RTL_EQUAL_DIR := $(BUILD)/rtl_equal
+RTL_EQUAL_UNITS := rtl/ffe_export.sv rtl/ffe_counters.sv
 rtl-equal:
-	@rm -rf $(RTL_EQUAL_DIR) && mkdir -p $(RTL_EQUAL_DIR)/reference
-	git archive $(RELEASE_1_2_1) rtl | tar -x -C $(RTL_EQUAL_DIR)/reference
+	@rm -rf $(RTL_EQUAL_DIR) && mkdir -p $(RTL_EQUAL_DIR)/reference/rtl
+	cp rtl/*.sv $(RTL_EQUAL_DIR)/reference/rtl/
+	git archive $(RELEASE_1_2_1) $(RTL_EQUAL_UNITS) | tar -x -C $(RTL_EQUAL_DIR)/reference
 	@status=0; \
 	$(PYTHON) formal/prove_export_equal.py --reference $(RTL_EQUAL_DIR)/reference/rtl/ffe_export.sv --expect equal \
 	  --out $(RTL_EQUAL_DIR)/export || status=1; \

@@ -50,6 +50,11 @@ from = ["u_cdc.cfg_req", "u_cdc.cfg_ack_clk", "u_apb.cnt_req", "u_cdc.cnt_ack_cl
 reason = "four-phase requests and acknowledges of the configuration transfer and the counter read"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["apb_presetn"]
+reason = "the APB reset pin, which the clk side reads before it answers a request of the pclk side"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc.cfg_hold", "u_apb.cnt_sel", "u_cdc.cnt_snapshot"]
 reason = "held while the request or acknowledge that a synchronizer carries is high"
