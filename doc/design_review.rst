@@ -195,8 +195,11 @@ only the requirements and the changed plan and interface.
        cannot hold, since 8 clocks are shorter than one pclk period.
      - low
      - The reason is corrected: the clk side acts on the request level and recaptures held
-       data, so a cut transfer recovers at any phase.
-     - bench run ``reset_sweep`` (``rst_n`` at each cycle of a transfer)
+       data, so a cut transfer recovers at any phase. It answers neither handshake while
+       ``apb_presetn`` is low at its pin, so it never recaptures from a pclk side that has not
+       been reset.
+     - bench runs ``reset_sweep`` (``rst_n`` at each cycle of a transfer) and ``powerup``
+       (both resets from power-up); the four-state power-up case
 
 Review of the Release 1.1 plan
 ------------------------------

@@ -147,7 +147,8 @@ They are absolute and the same at both grades, so at 833 ps the block keeps 110 
 than at 943 ps (plan, Port budgets). The port registers lie within 17.4 ps (base) and 26.0 ps
 (compact) of the mean arrival at every corner.
 An input budget is the time after that edge by which the chip delivers the signal at the pin,
-and an output budget is the time that the block takes from that edge to its pin. Minimum
+and an output budget is the time that the chip takes from the pin to the next edge at its
+registers, and the block has the rest of the period less the uncertainty. Minimum
 delays are 0 ps on both sides, so the chip's registers must hold their outputs until its own
 hold margin is met.
 

@@ -153,7 +153,7 @@ Order:
   descriptors in transfer order, so this is also the order of the descriptors that ended them.
 * Vectors of different banks leave in an order that is free.
 
-The bank of a slot is ``slot mod 2``: the engine is built with two banks.
+The bank of a slot is ``slot mod 2`` (``slot mod 4`` when the RTL is built with four banks).
 
 Rates and latency
 -----------------
@@ -172,7 +172,8 @@ Registers
 ---------
 
 APB3, 32-bit data, byte addresses with ``apb_paddr[1:0]`` ignored. Writes and reads of the
-configuration registers complete in the first access cycle (``apb_pready`` high). Reads of the
+configuration registers and of STATUS, and accesses refused with ``apb_pslverr``, complete in
+the first access cycle (``apb_pready`` high). Reads of the
 event counters insert wait states (``apb_pready`` low) while the counter is sampled in the clk
 domain, usually 6 to 9 pclk cycles.
 
@@ -186,8 +187,9 @@ Offset   Name              Access  Reset   Content
                                            last write
 0x010    DESC_COUNT        RO      0       descriptors accepted
 0x014    VECTOR_COUNT      RO      0       vectors whose third beat has been transferred
-0x018    FLAG_END_COUNT    RO      0       flows ended by the end flag
-0x01C    LIMIT_END_COUNT   RO      0       flows ended by the record count
+0x018    FLAG_END_COUNT    RO      0       flows ended by the end flag (header bit 48)
+0x01C    LIMIT_END_COUNT   RO      0       flows ended by the record count without the end
+                                           flag (header bit 49)
 0x020    STALL_COUNT       RO      0       clocks with ``desc_valid`` high and ``desc_ready`` low
                                            while the clk copy of ``enable`` is 1
 =======  ================  ======  ======  ==========================================
@@ -207,12 +209,13 @@ these clocks as well.
 * an address outside the table is read or written (``apb_prdata`` is then 0).
 
 A register write is applied in the clk domain by a transfer that follows it. STATUS bit 0
-falls at the write and rises once a transfer that began after the write has completed, at
-most 8 pclk cycles after the write. Every descriptor transferred after STATUS bit 0 rises uses
+falls at the write and rises once a transfer that began after the write has completed, so that
+a read that completes 8 or more pclk cycles after the write reads 1. Every descriptor transferred after STATUS bit 0 rises uses
 the new values. A descriptor transferred before that may use the old or the new value: the
 order is free, and a test must accept either. STATUS bit 0 reads 0 after ``apb_presetn`` until
-the first write has been applied. After ``rst_n`` alone it can read 1 for up to 8 pclk cycles
-while the clk copy is still at its reset values. ``enable = 0`` holds ``desc_ready``
+the first write has been applied. After ``rst_n`` alone it can read 1 while the clk domain is in
+reset and for up to 8 pclk cycles after the reset ends, while the clk copy is still at its reset
+values. ``enable = 0`` holds ``desc_ready``
 low; descriptors already accepted are completed, slot state is kept, and vectors keep draining.
 Flows in progress continue when ``enable`` returns to 1.
 
@@ -252,10 +255,21 @@ counter's value after the reset.
 
 Port behaviour at ``apb_presetn``: an APB transfer in progress is abandoned; a transfer whose
 setup phase starts during the reset or in the cycles after it ends waits (``apb_pready`` low)
-until the reset is no longer in effect, and then completes normally.
+until the reset is no longer in effect, and then completes normally. A transfer whose setup
+phase starts in the two pclk cycles after ``apb_presetn`` is first sampled low, before the reset
+takes effect, may complete normally before it (a write is then cleared by the reset) or wait
+like one set up during the reset. Either is correct. A write abandoned after its setup phase may
+already be applied, and the clk domain may use its value until the reset values arrive.
 
 The two resets can be asserted at any time relative to each other, each at least for its
 minimum length. Any state in which the engine was left then returns to the behaviour above.
+
+At power-up both resets must be asserted, each for at least its minimum length. The engine then
+stays closed until software has written CTRL.enable = 1 after ``apb_presetn``, whichever reset
+ends first and whichever clock starts first: ``desc_ready`` is low, no flow is started, no
+vector is exported and STALL_COUNT stays 0. Its copy of N and of the gap unit are then the
+register values. Either clock can start after the other. Each reset takes effect once its own
+clock runs.
 
 Where requests meet
 -------------------

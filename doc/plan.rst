@@ -284,8 +284,21 @@ of the synchronized request and captures held data, so a transfer cut by ``rst_n
 is captured again by the next one, and the acknowledges of both handshakes follow their
 requests without reset.
 
+That recapture is only safe once the pclk side has been reset. Before, its request and held
+copy can hold any power-up value, and pclk may not run at all yet. So the clk side also
+synchronizes ``apb_presetn`` from its pin (the pclk side's flops are no use while pclk is
+stopped) and answers neither handshake while the pin is low. At power-up both resets are
+asserted, so the clk copy leaves ``rst_n`` at its reset values and takes nothing until the reset
+pclk side sends its first transfer, whichever reset ends first. The pin's synchronizer takes
+two clk cycles, well inside the 8 pclk cycles of ``apb_presetn``.
+
 A counter read that is not yet acknowledged waits while the clk domain is in reset, so no value
 is taken from counters held in reset; a read already acknowledged completes with its snapshot.
+The wait also reads the ``rst_n`` pin, because in the first clk edges after clk starts the
+unit's reset copies still hold power-up values. When the master drops an access (``apb_psel``
+low before it completes, as at ``apb_presetn``), the access ends at once, its snapshot handshake
+completes its four phases by itself, and no new access is decoded until it has. A later read
+therefore never takes an earlier read's snapshot or acknowledge.
 
 Modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks, ``scan_en`` = 1). Every
 functional flop is a mux-D scan flop. There are 16 chains on clk and one on pclk, so no chain

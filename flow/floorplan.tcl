@@ -9,19 +9,6 @@ read_verilog $netlist_file
 link_design $design_top
 set block [ord::get_db_block]
 
-# The buffer behind apb_presetn's clk synchronizer starts that crossing's timing bound in the
-# constraints, so repair must leave it in place
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match *u_sync_presetn_clk*u_pin_buffer [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr pin_buffers
-  }
-}
-if {$pin_buffers != 1} {
-  error "expected one buffer behind apb_presetn (u_sync_presetn_clk), found $pin_buffers"
-}
-
 # Netlist area
 set cell_area 0.0
 set macro_area 0.0
