@@ -561,9 +561,9 @@ bench-fail-cases:
 	  if [ -z "$$run" ] || [ -z "$$expect" ]; then echo "FAIL $$name: its first line names no run and failure"; status=1; continue; fi; \
 	  $(PYTHON) scripts/eco_copy.py --patch $$patch --out $$dir > $$dir/copy.log 2>&1 \
 	    || { echo "FAIL $$name: no patched copy"; tail -3 $$dir/copy.log; status=1; continue; }; \
-	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); runs = [p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]]; assert len(runs) == 1, "no run " + sys.argv[2]; d["bench"]["plusargs"] = runs; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	    $$dir/design.json $$run $$dir/design_$$run.json || { echo "FAIL $$name: no run $$run"; status=1; continue; }; \
-	  if $(MAKE) --no-print-directory sim-rtl DESIGN_JSON=$$dir/design_$$run.json SIM_DIR=$$dir/sim > $$dir/sim.log 2>&1; then \
+	  $(PYTHON) scripts/bench_runs.py --design $$dir/design.json --extra signoff/ffe_block.toml --select $$run \
+	    --out $$dir/design_$$run.json || { echo "FAIL $$name: no run $$run"; status=1; continue; }; \
+	  if $(MAKE) --no-print-directory sim-rtl DESIGN_JSON=$$dir/design_$$run.json SIM_DIR=$$dir/sim BENCH_EXTRA= > $$dir/sim.log 2>&1; then \
 	    echo "FAIL $$name: run $$run passed"; status=1; \
 	  elif grep -q -F "$$expect" $$dir/sim/*.log; then \
 	    echo "ok   $$name: run $$run fails with \"$$expect\""; \

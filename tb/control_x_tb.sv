@@ -3,12 +3,14 @@
 module control_x_tb;
 
   localparam int RESET_CYCLES = 8;
+  localparam int POWERUP_PRESET_CYCLES = 300;
   localparam real PCLK_NS = 10.0;
   localparam real PCLK_PHASE_NS = 3.3;
 
   real clk_ns = 0.943;
   int cycles = 700;
   bit scan_out_as_data;
+  bit powerup;
 
   logic         clk;
   logic         rst_n;
@@ -39,6 +41,7 @@ module control_x_tb;
     void'($value$plusargs("period_ns=%f", clk_ns));
     void'($value$plusargs("cycles=%d", cycles));
     scan_out_as_data = $test$plusargs("scan_out_as_data");
+    powerup = $test$plusargs("powerup");
     clk = 0;
     forever #(clk_ns / 2) clk = ~clk;
   end
@@ -59,6 +62,13 @@ module control_x_tb;
   int clk_edges;
   int x_count [string];
   string first_x [string];
+
+  // Power-up case
+  int rst_low_edges;
+  bit closed_checking;
+  int closed_samples;
+  int open_samples;
+  string first_open;
 
   function automatic void unknown(string name, logic [255:0] value, int width);
     for (int bit_index = 0; bit_index < width; bit_index++) begin
@@ -131,7 +141,8 @@ module control_x_tb;
     apb_pwrite = 0;
     apb_paddr = '0;
     apb_pwdata = '0;
-    wait (apb_presetn === 1'b1);
+    // No register access in the power-up case
+    wait (apb_presetn === 1'b1 && !powerup);
     apb(1, 12'h004, 32'd4);
     apb(1, 12'h008, 32'd2);
     apb(1, 12'h000, 32'd1);
@@ -160,9 +171,10 @@ module control_x_tb;
       beats++;
   end
 
-  // A descriptor is held until taken
+  // A descriptor is held until taken. In the power-up case one descriptor
+  // stays on the port from time 0.
   always @(negedge clk) begin
-    if (!desc_valid || taken) begin
+    if (!powerup && (!desc_valid || taken)) begin
       if (rst_n === 1'b1 && $urandom_range(1) == 1) begin
         timestamp += $urandom_range(40, 1);
         desc_valid = 1;
@@ -178,7 +190,8 @@ module control_x_tb;
 
   // Resets
   // Both start together from an unknown state and last their minimum of
-  // eight cycles of their own clock.
+  // eight cycles of their own clock. The power-up case holds apb_presetn for
+  // 300 pclk cycles, past the slot sweep.
   initial begin
     rst_n = 0;
     apb_presetn = 0;
@@ -187,6 +200,13 @@ module control_x_tb;
     desc_valid = 0;
     desc_data = '0;
     exp_ready = 1;
+    // From a drawn start the design's assertions would fire before the
+    // reset reaches its units, so they wait for its effect
+    if (powerup) begin
+      $assertoff;
+      desc_valid = 1;
+      desc_data = {6'd0, 1'b0, 1'b0, 14'd64, 10'd5, 32'd100};
+    end
     fork
       begin
         repeat (RESET_CYCLES) @(posedge clk);
@@ -194,7 +214,7 @@ module control_x_tb;
         rst_n = 1;
       end
       begin
-        repeat (RESET_CYCLES) @(posedge pclk);
+        repeat (powerup ? POWERUP_PRESET_CYCLES : RESET_CYCLES) @(posedge pclk);
         @(negedge pclk);
         apb_presetn = 1;
       end
@@ -224,11 +244,42 @@ module control_x_tb;
       $error("%s unknown at %0d samples, first %s", names[index], x_count[names[index]], first_x[names[index]]);
       failed++;
     end
+    if (powerup) begin
+      $display("power-up: desc_ready sampled at %0d clk edges from the clk reset's effect, with no enable written",
+               closed_samples);
+      if (closed_samples == 0) begin
+        $error("power-up: desc_ready never sampled");
+        failed++;
+      end else if (open_samples > 0) begin
+        $error("power-up: desc_ready not 0 at %0d samples before any enable write, first %s", open_samples,
+               first_open);
+        failed++;
+      end
+    end
     if (failed == 0)
       $display("CONTROL PASS");
     else
       $display("CONTROL FAIL %0d outputs", failed);
     $finish;
   endtask
+
+  // Power-up case: desc_ready held at 0 from the clk reset's effect
+  // (the fourth edge that samples rst_n low) to the end of the run
+  always @(posedge clk) begin
+    if (powerup && closed_checking) begin
+      closed_samples++;
+      if (desc_ready !== 1'b0) begin
+        if (open_samples == 0)
+          first_open = $sformatf("%b at %0.1f ns, clk edge %0d", desc_ready, $realtime, clk_edges);
+        open_samples++;
+      end
+    end
+    if (rst_n === 1'b0)
+      rst_low_edges++;
+    if (powerup && rst_low_edges == 4 && !closed_checking) begin
+      closed_checking = 1;
+      $asserton;
+    end
+  end
 
 endmodule

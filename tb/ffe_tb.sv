@@ -35,6 +35,19 @@ module ffe_tb;
   localparam int RST_APPLY_PCLK = 8;
   localparam int PRESETN_APPLY_PCLK = 12;
 
+  // Bench limits of the runs apb_abandon and powerup
+  localparam int ABANDON_CONFIG_WAITS = 8;
+  localparam int ABANDON_COUNTER_WAITS = 24;
+  localparam int POWERUP_PRESET_PCLK = 300;
+
+  // Kinds of the transfer after a cut one
+  localparam int NEXT_COUNTER = 0;
+  localparam int NEXT_CTRL_READ = 1;
+  localparam int NEXT_UNMAPPED = 2;
+  localparam int NEXT_REFUSED_WRITE = 3;
+  localparam int NEXT_CTRL_WRITE = 4;
+  localparam int NEXT_KINDS = 5;
+
   // The clk copy of enable as the ports tell it
   localparam int ENABLE_OFF = 0;
   localparam int ENABLE_ON = 1;
@@ -95,6 +108,7 @@ module ffe_tb;
   real clk_drive = 0.2;
   real pclk_drive = 1.0;
   real pclk_phase = 0.0;
+  real pclk_start_ns = 0.0;
   longint watchdog_ns = 0;
   bit verbose = 1'b0;
 
@@ -2765,6 +2779,400 @@ module ffe_tb;
       $display("stalls: %0d exact reads of STALL_COUNT", stall_exact_checks);
     endtask
 
+    //--------------------------------------------------------------------------
+    // Run apb_abandon: a transfer set up right after apb_presetn has cut another
+
+    int abandon_rounds = 0;
+    int abandon_telling = 0;
+    int abandon_telling_kind [NEXT_KINDS];
+    int abandon_before_effect = 0;
+    int abandon_max_waits = 0;
+
+    function string next_name(int kind);
+      case (kind)
+        NEXT_COUNTER: return "counter read";
+        NEXT_CTRL_READ: return "CTRL read";
+        NEXT_UNMAPPED: return "unmapped read";
+        NEXT_REFUSED_WRITE: return "refused write";
+        default: return "CTRL write";
+      endcase
+    endfunction
+
+    // Values a counter read may return now
+    function void counter_bounds(int which, longint setup_edge, output longint low, output longint high);
+      longint low_edge;
+      low_edge = setup_edge - COUNTER_LAG;
+      low = 0;
+      if (low_edge > 0 && history_edge[low_edge % HISTORY] == low_edge && history_epoch[low_edge % HISTORY] == reset_epoch)
+        low = counter_low_history[which][low_edge % HISTORY];
+      high = counter_high(which);
+    endfunction
+
+    // Counter farthest from another in count
+    function int farthest_counter(int which);
+      longint distance;
+      longint best;
+      int pick;
+      best = -1;
+      pick = DESC;
+      for (int i = 0; i < 5; i++) begin
+        if (i == which)
+          continue;
+        distance = counter_low(i) - counter_low(which);
+        if (distance < 0)
+          distance = -distance;
+        if (distance > best) begin
+          best = distance;
+          pick = i;
+        end
+      end
+      return pick;
+    endfunction
+
+    // A read of counter first, or with first < 0 a FLOW_LIMIT write of first_data, is held for held
+    // access cycles, and then apb_presetn falls and psel drops before edge 0. The next transfer is
+    // set up right after edge 0, while the reset has not yet acted.
+    task abandon_round(int first, int held, bit [31:0] first_data, int next_kind);
+      bit [31:0] rdata;
+      logic err;
+      bit abandoned;
+      int waits;
+      int length;
+      int second;
+      int wait_limit;
+      bit write;
+      bit [11:0] addr;
+      bit [31:0] wdata;
+      bit first_err;
+      bit [31:0] ctrl_before;
+      bit [31:0] ctrl_after;
+      bit before_effect;
+      bit after_end;
+      bit telling;
+      longint first_setup;
+      longint first_low;
+      longint first_high;
+      longint low;
+      longint high;
+      string cut;
+      string what;
+
+      length = rng.range(8, 10);
+      second = farthest_counter(first < 0 ? DESC : first);
+      write = 1'b0;
+      wdata = 0;
+      case (next_kind)
+        NEXT_COUNTER: addr = counter_address(second);
+        NEXT_CTRL_READ: addr = CTRL;
+        NEXT_UNMAPPED: begin
+          case (rng.range(0, 2))
+            0: addr = 12'h024;
+            1: addr = 12'h100;
+            default: addr = 12'hFFC;
+          endcase
+        end
+        NEXT_REFUSED_WRITE: begin
+          write = 1'b1;
+          case (rng.range(0, 3))
+            0: begin addr = FLOW_LIMIT; wdata = 0; end
+            1: begin addr = FLOW_LIMIT; wdata = 32'h108; end
+            2: begin addr = STATUS; wdata = 1; end
+            default: begin addr = counter_address(rng.range(0, 4)); wdata = rng.word(); end
+          endcase
+        end
+        default: begin
+          write = 1'b1;
+          addr = CTRL;
+          wdata = 1;
+        end
+      endcase
+      if (first >= 0) begin
+        first_err = 1'b0;
+        cut = $sformatf("a read of %s held %0d access cycles", counter_name(first), held);
+      end else begin
+        first_err = first_data == 0 || first_data > 32;
+        cut = $sformatf("a write of %h to FLOW_LIMIT", first_data);
+      end
+      what = $sformatf("%s at %h set up right after apb_presetn cut %s", next_name(next_kind), addr, cut);
+      ctrl_before = reg_ctrl;
+      ctrl_after = 0;
+      abandon_rounds++;
+
+      pclk_align();
+      fork
+        begin
+          if (first >= 0)
+            apb_access(1'b0, counter_address(first), 0, rdata, err, abandoned, waits);
+          else
+            apb_access(1'b1, FLOW_LIMIT, first_data, rdata, err, abandoned, waits);
+          first_setup = apb_setup_clk_edge;
+          if (!abandoned) begin
+            fail($sformatf("bench: %s completed before apb_presetn (%0d wait states)", cut, waits));
+          end else begin
+            apb_access(write, addr, wdata, rdata, err, abandoned, waits);
+            before_effect = preset_effect_edge <= presetn_marker || preset_effect_edge == pclk_edges;
+            after_end = preset_end_edge > presetn_marker;
+            if (first >= 0)
+              counter_bounds(first, first_setup, first_low, first_high);
+            if (waits > abandon_max_waits)
+              abandon_max_waits = waits;
+            if (before_effect)
+              abandon_before_effect++;
+
+            // Own response only
+            wait_limit = length + (next_kind == NEXT_COUNTER ? ABANDON_COUNTER_WAITS : ABANDON_CONFIG_WAITS);
+            if (abandoned)
+              fail($sformatf("%s: taken as abandoned", what));
+            else if (waits > wait_limit)
+              fail($sformatf("%s: %0d wait states, more than %0d", what, waits, wait_limit));
+            else if (!before_effect && !after_end)
+              fail($sformatf("%s: completed while the reset was in effect", what));
+            case (next_kind)
+              NEXT_COUNTER: begin
+                counter_bounds(second, apb_setup_clk_edge, low, high);
+                telling = first_err || (first >= 0 && (first_high < low || first_low > high));
+                if (err !== 1'b0)
+                  fail($sformatf("%s: pslverr %b", what, err));
+                if (longint'(rdata) < low || longint'(rdata) > high)
+                  fail($sformatf("%s: %s reads %0d, outside its values %0d to %0d%s", what, counter_name(second),
+                                 rdata, low, high,
+                                 first >= 0 && longint'(rdata) >= first_low && longint'(rdata) <= first_high ?
+                                 $sformatf(", and within %s's %0d to %0d", counter_name(first), first_low, first_high) : ""));
+              end
+              NEXT_CTRL_READ: begin
+                telling = first_err || (first >= 0 && first_low > 1);
+                if (err !== 1'b0)
+                  fail($sformatf("%s: pslverr %b", what, err));
+                if (rdata !== 0 && rdata !== ctrl_before)
+                  fail($sformatf("%s: CTRL reads %h, expected 0 or %h", what, rdata, ctrl_before));
+              end
+              NEXT_UNMAPPED, NEXT_REFUSED_WRITE: begin
+                telling = !first_err;
+                if (err !== 1'b1)
+                  fail($sformatf("%s: pslverr %b, expected 1", what, err));
+                if (!write && rdata !== 0)
+                  fail($sformatf("%s: read %h, expected 0", what, rdata));
+              end
+              default: begin
+                telling = first_err;
+                if (err !== 1'b0)
+                  fail($sformatf("%s: pslverr %b", what, err));
+                if (err === 1'b0 && !before_effect) begin
+                  ctrl_after = wdata;
+                  reg_ctrl = wdata;
+                  enable_write_open = 1'b1;
+                  last_write_pclk = pclk_edges;
+                end
+              end
+            endcase
+            if (telling) begin
+              abandon_telling++;
+              abandon_telling_kind[next_kind]++;
+            end
+            if (verbose)
+              $display("apb_abandon: %s: %0d wait states, %s, data %h, pslverr %b", what, waits,
+                       before_effect ? "before the reset's effect" : "after the reset", rdata, err);
+          end
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (held)
+            @(posedge pclk);
+          pulse_presetn(length);
+        end
+      join
+
+      // Registers after the reset. A CTRL write that completed before the reset acted is cleared.
+      wait_pclk_reset_end();
+      #(pclk_drive);
+      apb_slot_time = $realtime;
+      expect_register(CTRL, ctrl_after);
+      expect_register(FLOW_LIMIT, 32);
+      expect_register(GAP_UNIT, 0);
+
+      apb_write(CTRL, 1);
+      wait_applied();
+      wait_desc_ready(3000, "after enable following apb_presetn");
+      clk_wait(rng.range(150, 400));
+    endtask
+
+    task test_apb_abandon();
+      int held_max;
+
+      configure(32, 0, 1'b1);
+      traffic_setup_mixed();
+      ready_mode = 3;
+      ready_per_mille = 700;
+      traffic_start();
+      clk_wait(rng.range(600, 900));
+
+      // A cut read must still be waiting at edge 0, so it is held for fewer cycles than any read took
+      check_counters();
+      held_max = counter_wait_min - 1 < 6 ? counter_wait_min - 1 : 6;
+      if (held_max < 0)
+        fail("bench: a counter read took no wait state, so none can be cut");
+
+      // Counter reads cut
+      for (int held = 0; held <= held_max; held++)
+        for (int kind = 0; kind < NEXT_KINDS; kind++)
+          abandon_round((held + kind) % 5, held, 0, kind);
+
+      // Configuration writes cut, accepted and refused
+      for (int kind = 0; kind < NEXT_KINDS; kind++) begin
+        abandon_round(-1, 0, 32, kind);
+        abandon_round(-1, 0, 32'h108, kind);
+      end
+
+      traffic_stop();
+      ready_mode = 0;
+      drain();
+      check_counters_exact();
+      $display("apb_abandon: %0d rounds, reads cut after 0 to %0d access cycles, %0d in which the cut transfer's response would fail the next one (%0d %0d %0d %0d %0d by kind), %0d completed before the reset took effect, at most %0d wait states",
+               abandon_rounds, held_max, abandon_telling, abandon_telling_kind[0], abandon_telling_kind[1],
+               abandon_telling_kind[2], abandon_telling_kind[3], abandon_telling_kind[4], abandon_before_effect,
+               abandon_max_waits);
+      for (int kind = 0; kind < NEXT_KINDS; kind++)
+        if (abandon_telling_kind[kind] == 0)
+          fail($sformatf("bench: no round in which a %s tells its own response from the cut one's", next_name(kind)));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Run powerup: both resets from power-up, with a descriptor on the port from time 0
+
+    bit [63:0] powerup_desc;
+    longint powerup_taken_edge = -1;
+    bit powerup_open = 1'b0;
+    longint powerup_closed_clocks = 0;
+
+    // Drawn one by one, so that both simulators draw in the same order
+    function void powerup_offer();
+      bit [31:0] ts;
+      int slot;
+      int length;
+      bit dir;
+      ts = rng.word();
+      slot = rng.range(0, SLOTS - 1);
+      length = rng.range(0, 2047);
+      dir = rng.range(0, 1) == 1;
+      powerup_desc = make_descriptor(ts, slot, length, dir, 1'b0, 6'(rng.range(0, 63)));
+      desc_valid = 1'b1;
+      desc_data = powerup_desc;
+    endfunction
+
+    // Closed engine: every counter at 0
+    task check_closed(string where);
+      bit [31:0] value;
+      bit abandoned;
+      for (int i = 0; i < 5; i++) begin
+        read_counter(i, value, abandoned);
+        if (abandoned)
+          fail($sformatf("read of %s abandoned", counter_name(i)));
+        else if (value !== 0)
+          fail($sformatf("%s reads %0d %s, with enable never written, expected 0", counter_name(i), value, where));
+      end
+      if (count_desc != 0)
+        fail($sformatf("descriptor taken %s, with enable never written", where));
+    endtask
+
+    // The flow table drops the descriptor after the first transfer that the bench counts. Transfers
+    // before the reset has acted are discarded, so it stays on the port through them.
+    task powerup_hold();
+      while (count_desc == 0)
+        clk_step();
+      powerup_taken_edge = clk_edges;
+      desc_valid = 1'b0;
+      desc_data = {rng.word(), rng.word()};
+    endtask
+
+    // desc_ready watch until the enable write
+    task powerup_watch();
+      logic sample;
+      while (!powerup_open) begin
+        @(posedge clk);
+        sample = desc_ready;
+        #(clk_drive);
+        if (armed && !clk_in_reset && !powerup_open) begin
+          powerup_closed_clocks++;
+          if (sample !== 1'b0)
+            fail($sformatf("desc_ready is %b %0d clocks after rst_n ended, with both resets from power-up and CTRL.enable not yet written",
+                           sample, clk_edges - reset_end_edge));
+        end
+      end
+    endtask
+
+    task test_powerup();
+      int rst_cycles;
+      int limit;
+      int unit;
+      int slot;
+      longint enable_edge;
+      bit written;
+
+      $display("powerup: pclk starts at %0.3f ns, descriptor %h on the port from time 0", pclk_phase, powerup_desc);
+      fork
+        powerup_hold();
+        powerup_watch();
+      join_none
+      rst_cycles = rng.range(8, 11);
+      release_resets(rst_cycles, POWERUP_PRESET_PCLK);
+      wait (armed && pclk_armed);
+      wait (!clk_in_reset && !pclk_in_reset);
+      $display("powerup: rst_n held %0d clk cycles, ended at clk edge %0d; apb_presetn held %0d pclk cycles, ended at clk edge %0d",
+               rst_cycles, reset_end_edge, POWERUP_PRESET_PCLK, clk_edges);
+
+      // Closed after both resets
+      pclk_align();
+      expect_register(CTRL, 0);
+      expect_register(FLOW_LIMIT, 32);
+      expect_register(GAP_UNIT, 0);
+      expect_register(STATUS, 0);
+      check_closed("after apb_presetn");
+
+      // Still closed after the N and gap unit writes
+      limit = 32;
+      unit = 0;
+      written = rng.chance(750);
+      if (written) begin
+        limit = rng.range(2, 31);
+        unit = rng.range(1, 12);
+        apb_write(FLOW_LIMIT, limit);
+        apb_write(GAP_UNIT, unit);
+        wait_applied();
+      end
+      clk_wait(rng.range(200, 400));
+      check_closed(written ? "after writes of FLOW_LIMIT and GAP_UNIT" : "before the enable write");
+      model.limit = limit;
+      model.unit = unit;
+
+      // Enable write
+      if (powerup_closed_clocks < POWERUP_PRESET_PCLK * 10)
+        fail($sformatf("bench: desc_ready watched on only %0d clocks before the enable write", powerup_closed_clocks));
+      powerup_open = 1'b1;
+      enable_edge = clk_edges;
+      apb_write(CTRL, 1);
+      wait_applied();
+      clk_align();
+      for (int n = 0; n < 3000 && powerup_taken_edge < 0; n++)
+        clk_step();
+      if (powerup_taken_edge < 0) begin
+        fail("descriptor on the port since power-up not taken within 3000 clocks of the enable write being applied");
+        return;
+      end
+
+      // Flow ends at the register N
+      slot = slot_of(powerup_desc);
+      for (int i = 1; i < limit; i++)
+        send_desc(make_with_gap(slot, random_gap(), 1'b0));
+      if (model.count[slot] != 0)
+        fail("bench: flow from power-up did not end in the model");
+      drain();
+      if (vectors_checked != 1)
+        fail($sformatf("%0d vectors after the flow from power-up, expected 1", vectors_checked));
+      check_counters_exact();
+      $display("powerup: desc_ready low on %0d clocks out of reset before the enable write, descriptor taken %0d clocks after the write began, flow ended at N = %0d, gap unit %0d",
+               powerup_closed_clocks, powerup_taken_edge - enable_edge, limit, unit);
+    endtask
+
   endclass
 
   //--------------------------------------------------------------------------
@@ -2793,6 +3201,8 @@ module ffe_tb;
     case (test_name)
       "workload": default_watchdog = 200_000;
       "reset_sweep", "counter_sweep": default_watchdog = 2_000_000;
+      "apb_abandon": default_watchdog = 200_000;
+      "powerup": default_watchdog = 40_000;
       default: default_watchdog = 1_000_000;
     endcase
     watchdog_ns = default_watchdog * period_ps / 943;
@@ -2803,6 +3213,15 @@ module ffe_tb;
     // edges after the pin, so they are switched on after the fourth edge.
     $assertoff;
     bench = new();
+
+    // Power-up run: late pclk, descriptor from time 0
+    if (test_name == "powerup") begin
+      void'($value$plusargs("pclk_start_ns=%f", pclk_start_ns));
+      pclk_phase += pclk_start_ns;
+      watchdog_ns += longint'(pclk_start_ns);
+      bench.powerup_offer();
+    end
+
     fork
       begin
         repeat (4) @(posedge clk);
@@ -2825,6 +3244,7 @@ module ffe_tb;
 
     case (test_name)
       "reset_sweep", "counter_sweep": bench.start_up(8, 8);
+      "powerup": ;
       default: bench.start_up(10, 10);
     endcase
 
@@ -2841,6 +3261,8 @@ module ffe_tb;
       "mixed": bench.test_mixed();
       "cases": bench.test_cases();
       "stalls": bench.test_stalls();
+      "apb_abandon": bench.test_apb_abandon();
+      "powerup": bench.test_powerup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
