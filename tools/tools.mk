@@ -98,11 +98,13 @@ eqcheck-reference: $(SYNTH_DIR)/ffe.v
 	  || { tail -5 eqcheck.out; exit 1; }
 	@grep -h 'Verdict' $(REFERENCE_DIR)/eqcheck.out
 
-# RTL simulation, one run for each entry of the bench's plusargs; a run
-# passes on exit 0 with BENCH PASS as its last line
+# RTL simulation, one run for each entry of the bench's plusargs and of the
+# extra bench's (BENCH_EXTRA, a sign-off file; empty for the description's
+# runs alone); a run passes on exit 0 with BENCH PASS as its last line
+BENCH_EXTRA ?= signoff/ffe_block.toml
 sim-rtl:
 	@mkdir -p $(SIM_DIR)
-	@$(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] or [""]]' > $(SIM_DIR)/runs.txt
+	@$(PYTHON) scripts/bench_runs.py --design $(DESIGN_JSON) $(if $(BENCH_EXTRA),--extra $(BENCH_EXTRA)) > $(SIM_DIR)/runs.txt
 	@status=0; while read -r plusargs; do \
 	  log=$(SIM_DIR)/rtl_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
 	  $(POPPY) sim --top $(BENCH_TOP) --seed $(SIM_SEED) $(addprefix -I ,$(RTL_INCLUDES) $(BENCH_INCLUDES)) \
@@ -176,16 +178,20 @@ scan-sim: cell-models $(if $(NETLIST),,scan-netlist)
 
 # Control outputs after reset: make control-x [NETLIST=netlist.v]. The
 # netlist is read as it stands, without redoing synthesis. SCAN_OUT_AS_DATA=1
-# reports unknown scan outputs without failing.
+# reports unknown scan outputs without failing. Two cases: the resets in
+# traffic, and power-up with apb_presetn held past the slot sweep (+powerup).
 control-x: cell-models
 	@test -f $(or $(NETLIST),$(CONTROL_NETLIST)) || { echo "no netlist $(or $(NETLIST),$(CONTROL_NETLIST))"; exit 1; }
-	@$(GATE_SIM) --top control_x_tb --seed $(SIM_SEED) tb/control_x_tb.sv $(or $(NETLIST),$(CONTROL_NETLIST)) \
-	  $(CELL_MODEL_DIR)/*.v $(MODEL_FILES) +period_ns=$(PERIOD_NS) $(if $(filter 1,$(SCAN_OUT_AS_DATA)),+scan_out_as_data) \
-	  > $(DFT_DIR)/control_x.log 2>&1; status=$$?; \
-	  grep -h '^ERROR\|^CONTROL\|^note\|checked after reset' $(DFT_DIR)/control_x.log; \
-	  if [ $$status -ne 0 ] || ! tail -n 1 $(DFT_DIR)/control_x.log | grep -q '^CONTROL PASS'; then \
-	    echo "control outputs of $(or $(NETLIST),$(CONTROL_NETLIST)) failed (exit $$status, see $(DFT_DIR)/control_x.log)"; exit 1; \
-	  fi
+	@status=0; for case in resets powerup; do \
+	  log=$(DFT_DIR)/control_x$$( [ $$case = resets ] || echo _$$case ).log; \
+	  $(GATE_SIM) --top control_x_tb --seed $(SIM_SEED) tb/control_x_tb.sv $(or $(NETLIST),$(CONTROL_NETLIST)) \
+	    $(CELL_MODEL_DIR)/*.v $(MODEL_FILES) +period_ns=$(PERIOD_NS) $(if $(filter 1,$(SCAN_OUT_AS_DATA)),+scan_out_as_data) \
+	    $$( [ $$case = resets ] || echo +$$case ) > $$log 2>&1; run=$$?; \
+	  echo "case $$case:"; grep -h '^ERROR\|^CONTROL\|^note\|checked after reset' $$log; \
+	  if [ $$run -ne 0 ] || ! tail -n 1 $$log | grep -q '^CONTROL PASS'; then \
+	    echo "control outputs of $(or $(NETLIST),$(CONTROL_NETLIST)), case $$case, failed (exit $$run, see $$log)"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Equivalence of the placed netlist (scan flops, taps removed) with the RTL, by the
 # synthesis job with the netlist swapped and without synthesis's hints
