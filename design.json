@@ -3,7 +3,6 @@
   "files": [
     "rtl/ffe_pkg.sv",
     "rtl/ffe_sync.sv",
-    "rtl/ffe_pin_sync.sv",
     "rtl/ffe_clock_gate.sv",
     "rtl/ffe_sram_256x128.sv",
     "rtl/ffe_sram_256x64.sv",

@@ -32,24 +32,15 @@ set crossing_bound $::env(CLK_PERIOD_PS)
 
 # pclk to clk
 set clk_synchronizers [synchronizer_inputs clk]
-
-# The clk side also synchronizes the apb_presetn pin. The pin's input delay is the chip's
-# budget on pclk and no part of the crossing, so the crossing starts at the buffer behind the
-# pin: its arc is cut and its output is launched by pclk at no delay, which gives it the
-# bound of the registers' requests below.
-set presetn_pin_buffer {}
-foreach cell [get_cells -hierarchical *u_pin_buffer] {
-  if {[string match *u_sync_presetn_clk* [get_full_name $cell]]} {
-    lappend presetn_pin_buffer $cell
-  }
-}
-if {[llength $presetn_pin_buffer] != 1} {
-  error "ffe_crossings.sdc: expected one buffer behind apb_presetn (u_sync_presetn_clk), found [llength $presetn_pin_buffer]"
-}
-set_disable_timing -from A -to Y $presetn_pin_buffer
-# Launch of the pin's crossing at the buffer (the arc above is cut)
-set_input_delay 0 -clock pclk [get_pins -of_objects $presetn_pin_buffer -filter "direction == output"]
 set pclk_held [concat [crossing_cells pclk {*u_cdc?cfg_hold*}] [crossing_cells pclk {*u_apb?cnt_sel*}]]
+
+# apb_presetn is captured by a synchronizer in each domain (the pclk side's
+# reset capture, and the clk side's copy that holds off both handshakes), so
+# it is an asynchronous input with the crossings' bound
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports apb_presetn]
+# Asynchronous, so no hold check; the bound above stands in
+set_false_path -hold -from [get_ports apb_presetn]
+
 # Requests into clk synchronizers: one clk period at most
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $clk_synchronizers
 # Asynchronous, so no hold check; the bound above stands in

@@ -30,8 +30,8 @@ constrain_outputs $clk_reference $descriptor_budget [get_ports desc_ready]
 constrain_inputs $clk_reference $export_budget [get_ports exp_ready]
 constrain_outputs $clk_reference $export_budget [get_ports {exp_valid exp_data[*]}]
 
-# APB
-constrain_inputs $pclk_reference $apb_budget [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+# APB; apb_presetn is an asynchronous input (crossings)
+constrain_inputs $pclk_reference $apb_budget [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 constrain_outputs $pclk_reference $apb_budget [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Reset

@@ -49,20 +49,6 @@ if {[llength $unbuffered] > 0} {
   error "ports without a buffer: [lrange $unbuffered 0 9] ([llength $unbuffered] in all)"
 }
 
-# The buffer behind apb_presetn's clk synchronizer starts that crossing's timing bound in the
-# constraints, so repair must leave it in place. It is set after the port buffers, which
-# buffer_ports would not insert ahead of a dont_touch load.
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match *u_sync_presetn_clk*u_pin_buffer [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr pin_buffers
-  }
-}
-if {$pin_buffers != 1} {
-  error "expected one buffer behind apb_presetn (u_sync_presetn_clk), found $pin_buffers"
-}
-
 global_placement -timing_driven -routability_driven -density $place_density
 check_macros
 

@@ -48,9 +48,9 @@ module ffe #(
   // flops hold any value until pclk runs
   logic presetn_clk_n;
 
-  ffe_pin_sync u_sync_presetn_clk (
+  ffe_sync u_sync_presetn_clk (
     .clk (clk),
-    .pin (apb_presetn),
+    .d   (apb_presetn),
     .q   (presetn_clk_n)
   );
 

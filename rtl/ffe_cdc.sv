@@ -138,13 +138,14 @@ module ffe_cdc (
 
   // rst_n clears neither the snapshot nor its acknowledge, because a read in progress must
   // still return a whole value. A read that is not yet acknowledged waits while the clk
-  // domain is in reset, so that no counter value is taken from logic held in reset. The pin
-  // joins the local copy here, because at the first edges after clk starts the copy still
-  // holds its power-up value while the pin is low.
-  assign cnt_take = cnt_req_sync & ~cnt_ack_clk & rst_local_n & rst_pin_n & presetn_clk_n;
+  // domain is in reset, so that no counter value is taken from logic held in reset. The
+  // acknowledge also waits for the pin, because at the first edges after clk starts the local
+  // copy still holds its power-up value while the pin is low. The snapshot may be taken in
+  // those edges, but no acknowledge tells of it, and the edge that raises one takes it again.
+  assign cnt_take = cnt_req_sync & ~cnt_ack_clk & rst_local_n & presetn_clk_n;
 
   always_ff @(posedge clk) begin
-    cnt_ack_clk <= cnt_req_sync & (cnt_ack_clk | cnt_take);
+    cnt_ack_clk <= cnt_req_sync & (cnt_ack_clk | (cnt_take & rst_pin_n));
     if (cnt_take)
       cnt_snapshot <= cnt_value_clk;
   end

@@ -1,6 +1,5 @@
 rtl/ffe_pkg.sv
 rtl/ffe_sync.sv
-rtl/ffe_pin_sync.sv
 rtl/ffe_clock_gate.sv
 rtl/ffe_sram_256x128.sv
 rtl/ffe_sram_256x64.sv
@@ -19,6 +18,5 @@ models/fakeram_256x128.v
 models/fakeram_256x64.v
 models/fakeregfile_64x64.v
 models/ICGx1_ASAP7_75t_R.v
-models/BUFx2_ASAP7_75t_R.v
 tb/ffe_tb_pkg.sv
 tb/ffe_tb.sv
