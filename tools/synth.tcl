@@ -143,13 +143,6 @@ if {![llength $gates]} {
 }
 set_dont_touch $gates
 
-# The buffer behind apb_presetn's clk synchronizer starts that crossing's timing bound
-set pin_buffers [get_cells -hierarchical *u_pin_buffer]
-if {[llength $pin_buffers] != 1} {
-  error "expected one pin buffer (*u_pin_buffer), found [llength $pin_buffers]"
-}
-set_dont_touch $pin_buffers
-
 synthesize -effort $setting(effort) -stages $out/stages
 
 # Results
