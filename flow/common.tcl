@@ -111,17 +111,64 @@ proc read_constraints {} {
 
 # Gaps in the constraints: unconstrained endpoints, unclocked registers,
 # ports without delays, loops; check_setup only warns, so its report is read
+# The timer's setup check, where every warning stops the run. An asynchronous
+# input (asynchronous_inputs) has no input delay, so it and the pins it reaches
+# are listed too: they pass where each such pin has a path from one of those
+# inputs under a set_max_delay.
 proc check_constraints {stage} {
+  global asynchronous_inputs
   set path [stage_file $stage check_setup]
   file delete $path
   check_setup -verbose > $path
   require_file $path
   set file [open $path]
-  set faults [regexp -all -inline -line {^Warning.*$} [read $file]]
+  set lines [split [read $file] "\n"]
   close $file
+  set faults {}
+  set heading ""
+  foreach line $lines {
+    if {[string match Warning* $line]} {
+      set heading $line
+      if {![regexp {input ports? missing set_input_delay|unconstrained endpoints?} $line]} {
+        lappend faults $line
+      }
+    } elseif {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      if {$heading eq ""} {
+        lappend faults "unread line: $line"
+      } elseif {[regexp {missing set_input_delay} $heading]} {
+        if {$name ni $asynchronous_inputs} {
+          lappend faults "$heading $name"
+        }
+      } elseif {[regexp {unconstrained endpoint} $heading]} {
+        if {![bounded_from_asynchronous_input $name]} {
+          lappend faults "$heading $name"
+        }
+      }
+    } elseif {[string trim $line] ne ""} {
+      lappend faults "unread line: $line"
+    }
+  }
   if {[llength $faults] > 0} {
     error "constraints incomplete: [join $faults {; }] (see $path)"
   }
+}
+
+proc bounded_from_asynchronous_input {pin_name} {
+  global asynchronous_inputs
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 4] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    # An input without a delay launches no clock, so a finite slack from it is a set_max_delay
+    set slack [get_property $path_end slack]
+    if {$start in $asynchronous_inputs && [get_property $path_end startpoint_clock] in {"" NULL}
+        && [string is double -strict $slack] && $slack < 1e29} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc check_supplies {args} {

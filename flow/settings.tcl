@@ -166,6 +166,10 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 # branch that has some 250 ps of setup slack.
 set slow_port_buffer HB2xp67_ASAP7_75t_R
 set slow_ports {desc_data*}
+# Inputs that the constraints bound by set_max_delay alone, with no input
+# delay: the timer's setup check lists them and the synchronizer inputs that
+# they reach, and these count as constrained where such a bound holds
+set asynchronous_inputs {apb_presetn}
 # Synchronizer flops (ffe_sync instances, u_sync*, the reset capture pairs)
 # are matched by name and kept away from chain ends.
 set sync_pattern {(?i)sync}
