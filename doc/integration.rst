@@ -180,9 +180,13 @@ hold margin is met.
    * - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
      - 425 ps, 470 ps
      - ``clk``
-   * - ``apb_*`` in and out, ``scan_in[16]``, ``scan_out[16]``
+   * - ``apb_*`` in and out but ``apb_presetn``, ``scan_in[16]``, ``scan_out[16]``
      - 4,000 ps
      - ``pclk``
+   * - ``apb_presetn`` in
+     - none (asynchronous; the block keeps one clk period from the pin to each of its two
+       synchronizers)
+     - neither
 
 The SDC of each mode is written from the committed constraints (``constraints/ffe_func.sdc``
 and ``ffe_shift.sdc``) by ``make handoff`` and carries every budget, the clocks, their
@@ -196,7 +200,9 @@ Resets
 ------
 
 ``rst_n`` and ``apb_presetn`` are synchronous and active low. Each is captured by two flops
-beside its pin, so neither needs a timed release from the chip. ``rst_n`` must last at least 8
+beside its pin, so neither needs a timed release from the chip. ``apb_presetn`` is also taken
+into a synchronizer on ``clk``, so it may change at any time relative to either clock. Both
+resets must be asserted from power-up (interface, Resets). ``rst_n`` must last at least 8
 ``clk`` cycles and ``apb_presetn`` at least 8 ``pclk`` cycles. After ``rst_n`` the engine clears
 its slot state (256 clocks) and takes one configuration transfer before ``desc_ready`` can rise.
 The export stream has no framing bit, so a ``rst_n`` can cut a vector in the middle: the

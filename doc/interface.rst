@@ -210,7 +210,7 @@ these clocks as well.
 
 A register write is applied in the clk domain by a transfer that follows it. STATUS bit 0
 falls at the write and rises once a transfer that began after the write has completed, so that
-a read that completes 8 or more pclk cycles after the write reads 1. Every descriptor transferred after STATUS bit 0 rises uses
+a read that completes 8 or more pclk cycles after the write completes reads 1. Every descriptor transferred after STATUS bit 0 rises uses
 the new values. A descriptor transferred before that may use the old or the new value: the
 order is free, and a test must accept either. STATUS bit 0 reads 0 after ``apb_presetn`` until
 the first write has been applied. After ``rst_n`` alone it can read 1 while the clk domain is in

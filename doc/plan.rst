@@ -275,9 +275,12 @@ pclk        10 ns    APB slave, configuration registers, the pclk side of the ha
 
 Both resets are synchronous and active low. Each is captured in two flops beside its pin and
 then distributed through one register stage in each unit, so the reset fan-out gets whole
-cycles and only the capture flop is a port register. A reset therefore acts three edges after
-the pin. Each unit's clock gate is enabled while its unit reset is active, so gated flops see
-the reset whatever state the enable logic started in. The minimum lengths in the interface
+cycles. A reset therefore acts three edges after the pin. The capture flop of ``rst_n`` and the
+counter snapshot's acknowledge (below) are its port registers. ``apb_presetn`` is also taken
+into a synchronizer on clk, so the constraints treat it as an asynchronous input: one clk
+period from the pin to either synchronizer, and no budget on pclk. Each unit's clock gate is
+enabled while its unit reset is active, so gated flops see the reset whatever state the enable
+logic started in. The minimum lengths in the interface
 (8 cycles of each clock) cover the three stages and one cycle of effect. They need not cover
 the other domain's synchronizers: the clk side of the configuration transfer acts on the level
 of the synchronized request and captures held data, so a transfer cut by ``rst_n`` at any phase
@@ -294,8 +297,9 @@ two clk cycles, well inside the 8 pclk cycles of ``apb_presetn``.
 
 A counter read that is not yet acknowledged waits while the clk domain is in reset, so no value
 is taken from counters held in reset; a read already acknowledged completes with its snapshot.
-The wait also reads the ``rst_n`` pin, because in the first clk edges after clk starts the
-unit's reset copies still hold power-up values. When the master drops an access (``apb_psel``
+The acknowledge also waits for the ``rst_n`` pin, because in the first clk edges after clk starts
+the unit's reset copies still hold power-up values. A snapshot taken in those edges is never
+read, since no acknowledge tells of it, and the edge that raises one takes it again. When the master drops an access (``apb_psel``
 low before it completes, as at ``apb_presetn``), the access ends at once, its snapshot handshake
 completes its four phases by itself, and no new access is decoded until it has. A later read
 therefore never takes an earlier read's snapshot or acknowledge.
@@ -327,8 +331,9 @@ Path                Budget                 Left at 943 ps              Left at 8
                                            stage
 ``exp_ready`` in    470 ps input delay     445 ps into the output      335 ps
                                            stage and read control
-``rst_n`` in        425 ps input delay     490 ps to the first         380 ps
-                                           capture flop
+``rst_n`` in        425 ps input delay     490 ps to the capture flop  380 ps
+                                           and the snapshot's
+                                           acknowledge
 ==================  =====================  ==========================  ==========================
 
 At 833 ps ``exp_ready`` is the last select of every output-stage flop: both next states, with
@@ -340,7 +345,7 @@ derates, 8 ps of uncertainty and the flop's hold), so their port buffers are del
 slack of ``desc_valid``.
 
 The export output stage, the ingress register and the reset capture flops sit beside their
-pins. Because the budgets count from the mean arrival, these registers must stay on the
+pins (the snapshot's acknowledge, the other ``rst_n`` port register, lies with the crossing). Because the budgets count from the mean arrival, these registers must stay on the
 balanced tree; an early branch for them would break the rule that port registers lie near the
 mean arrival.
 
