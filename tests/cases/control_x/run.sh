@@ -7,6 +7,8 @@ cases=tests/cases/control_x
 mkdir -p "$out"
 
 gzip -dc $cases/cone.v.gz > "$out/cone.v" || { echo "cone.v.gz unreadable"; exit 1; }
+gzip -dc $cases/cone_before_power_up_fix.v.gz > "$out/cone_before_power_up_fix.v" \
+  || { echo "cone_before_power_up_fix.v.gz unreadable"; exit 1; }
 
 # Broken copies
 python3 scripts/edit_netlist.py tie-d --netlist "$out/cone.v" --cell 'u_export.out_valid[0]$_DFF_P_' \
@@ -41,6 +43,7 @@ expect() {
 }
 
 expect 0 "$out/cone.v" "^CONTROL PASS"
+expect 1 "$out/cone_before_power_up_fix.v" "case resets:" "power-up: desc_ready not 0 at" "^CONTROL FAIL"
 expect 1 "$out/valid_d_x.v" "exp_valid unknown at .* first x at" "^CONTROL FAIL"
 expect 1 "$out/pslverr_cut.v" "apb_pslverr unknown at .* first z at" "^CONTROL FAIL 1 outputs"
 expect 1 "$out/missing.v" "no netlist .*missing.v"
