@@ -406,8 +406,12 @@ proc untap_gate {gate buffer leaf {pin CLK}} {
   odb::dbNet_destroy $net
 }
 
-# The highest tap that keeps the macro clock above the floor
+# The highest tap that keeps the macro clock above the floor. Each tap loads
+# a net of the tree above the registers. With macro_tap_lateness set, a tap
+# must also leave the latest register no later than before the taps, plus that
+# much: six to eight taps on one trunk net had delayed every register below it.
 set tapped 0
+set taps_refused 0
 set tap_lines {}
 foreach gate $macro_gates {
   set leaf [[$gate findITerm CLK] getNet]
@@ -419,8 +423,12 @@ foreach gate $macro_gates {
     estimate_parasitics -placement
     set after [clk_arrival [macro_clock_pin $gate] $lift_scene]
     if {$after >= $macro_floor && $after < $before} {
-      set chosen $level
-      break
+      if {$macro_tap_lateness eq ""
+          || [register_clock_latest $lift_scene] <= $latest_register + $macro_tap_lateness} {
+        set chosen $level
+        break
+      }
+      incr taps_refused
     }
     untap_gate $gate $buffer $leaf
   }
@@ -435,6 +443,10 @@ estimate_parasitics -placement
 set kept $tapped
 puts [format "macro clocks: latest register %.1f ps, floor %.1f ps, %d of %d gates tapped higher" \
   $latest_register $macro_floor $tapped [llength $macro_gates]]
+if {$macro_tap_lateness ne ""} {
+  puts [format "macro clocks: %d taps refused for delaying the latest register, which ends at %.1f ps" \
+    $taps_refused [register_clock_latest $lift_scene]]
+}
 
 # Port registers at the mean clock
 # The ingress registers' leaves came 23 ps after the mean at FF in the first

@@ -74,6 +74,13 @@ set clock_cell_via_reach 3.0
 # (86.1 ps of skew), and with this tree a 64 ps lead hung tap buffers on the
 # nets above the registers and made the latest sink 18 ps later (308.6 ps).
 set macro_clock_spread 56
+# On the netlist with the clk side's copy of apb_presetn the taps took 21 of
+# the 28 gates, six to eight of them onto single level-3 trunk nets
+# (clknet_3_2__f 8 taps, clknet_3_3__f 6 and 54 fF against some 32 fF
+# without), and the latest sink moved from 301.2 ps before the taps to 306.6
+# ps after, and 306.9 ps routed, over the 300 ps target. A tap may no longer
+# delay the latest register.
+set macro_tap_lateness 0.0
 
 # Hold repair
 # Hold cells on the exp_ready paths into the output stage took setup to

@@ -249,6 +249,9 @@ set macro_clock_spread 64
 # A macro gate's tap buffer is placed at most this many levels of the tree
 # above the gate's own buffer
 set macro_tap_levels 2
+# A tap may leave the latest register at most this much later than the tree
+# left it, in ps; empty leaves that unjudged
+set macro_tap_lateness {}
 set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 # Port budgets count from the mean register clock, so a leaf of port
 # registers further than this from it at either corner takes a tap higher in
