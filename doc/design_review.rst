@@ -622,3 +622,54 @@ records).
      - Each layout's mean register arrival stays within 4 ps of the published figure
        (37.2 + 4 = 41.2 ps).
      - ``make try-views`` on the release build, in the closure record
+
+Review of the Release 1.7 change: an abandoned APB access and power-up
+----------------------------------------------------------------------
+
+The change mends two faults at the resets in the APB unit and the crossings, and adds a
+crossing: the clk side takes ``apb_presetn`` from its pin and answers neither handshake while it
+is low. It was read once against the RTL, the constraints and the documents of the change, with
+edges counted on pclk from E0, the first edge that samples ``apb_presetn`` low, and on clk from
+C0, the first edge after clk starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The ``rst_n`` pin gated the enable of all 32 snapshot bits and the acknowledge: synthesis
+       read -202.9 ps at 833 ps on those paths, the timer -55.1 ps, and the plan's rule that
+       only the capture flop is a ``rst_n`` port register no longer held.
+     - medium
+     - The pin gates the acknowledge alone. A snapshot taken at C0 to C2 is never read, since
+       no acknowledge tells of it, and the edge that raises one takes it again. The plan names
+       the acknowledge as the second ``rst_n`` port register.
+     - sign-off's slack and port-register checks on both layouts; the bench runs
+       ``counter_sweep`` and ``resets``
+   * - V2
+     - Row T10 named a bench run ``powerup`` and a four-state power-up case that did not exist
+       yet, and no run started the clocks apart.
+     - medium
+     - The runs ``apb_abandon`` and ``powerup`` (pclk 100 ns late, and both clocks from
+       power-up) and the four-state case ``+powerup`` are in. Still not run: clk starting late
+       under a pending counter read, and a read abandoned with ``apb_psel`` dropped at E1 or E2.
+     - the extra bench's runs; ``make control-x``; the bench notes' weaknesses
+   * - V3
+     - With the pin's 4 ns pclk budget kept, the crossing's bound started at a buffer behind the
+       pin whose arc was cut, so the net from the pin to that buffer was bounded by nothing.
+     - low
+     - ``apb_presetn`` is now an asynchronous input: one clk period from the pin to both
+       synchronizers and no hold check, with no buffer.
+     - sign-off's ``constrained``, ``sdc`` and ``crossings`` checks
+   * - V4
+     - STATUS reads 1 from 8 pclk cycles after the write only when counted from the write's
+       completion: a write decoded at W, with a transfer begun at W-1, is read as applied by a
+       read that completes at W+9.
+     - low
+     - The interface counts from the write's completion.
+     - --
