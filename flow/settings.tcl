@@ -108,8 +108,11 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_margin 1.0
 # Pins of a released outline are placed as the chip took them: the signal pins
-# of this reference (written by scripts/check_interface.py), with no pin placement
-set pin_reference ""
+# of this reference (written by scripts/check_interface.py), with no pin placement.
+# Empty places the pins afresh within their edge spans. The base layout takes
+# Release 1.3's pins: placed afresh on the netlist of the reset fix, 419 of them
+# moved along their edges.
+set pin_reference signoff/ffe_interface.json
 
 # Taps, at the kit's distance
 set tap_cell TAPCELL_ASAP7_75t_R
