@@ -558,7 +558,7 @@ block, its compact floorplan, tree step, integration notes and records.
      - the rehearsal record with its verdict and the ECO stops' report
 
 Review of the Release 1.6 plan: the chip's drop shares, dead clock cells and the hand-off
-----------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 The plan keeps Release 1.3's netlist, both outlines, the pins and both feed phases, removes the
 clock buffers that drive nothing from the tree step that both layouts run, brings the compact

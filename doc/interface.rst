@@ -173,9 +173,8 @@ Registers
 
 APB3, 32-bit data, byte addresses with ``apb_paddr[1:0]`` ignored. Writes and reads of the
 configuration registers and of STATUS, and accesses refused with ``apb_pslverr``, complete in
-the first access cycle (``apb_pready`` high). Reads of the
-event counters insert wait states (``apb_pready`` low) while the counter is sampled in the clk
-domain, usually 6 to 9 pclk cycles.
+the first access cycle (``apb_pready`` high). Reads of the event counters insert wait states
+(``apb_pready`` low) while the counter is sampled in the clk domain, usually 6 to 9 pclk cycles.
 
 =======  ================  ======  ======  ==========================================
 Offset   Name              Access  Reset   Content
@@ -208,16 +207,16 @@ these clocks as well.
 * a read-only register is written,
 * an address outside the table is read or written (``apb_prdata`` is then 0).
 
-A register write is applied in the clk domain by a transfer that follows it. STATUS bit 0
-falls at the write and rises once a transfer that began after the write has completed, so that
-a read that completes 8 or more pclk cycles after the write completes reads 1. Every descriptor transferred after STATUS bit 0 rises uses
-the new values. A descriptor transferred before that may use the old or the new value: the
-order is free, and a test must accept either. STATUS bit 0 reads 0 after ``apb_presetn`` until
-the first write has been applied. After ``rst_n`` alone it can read 1 while the clk domain is in
-reset and for up to 8 pclk cycles after the reset ends, while the clk copy is still at its reset
-values. ``enable = 0`` holds ``desc_ready``
-low; descriptors already accepted are completed, slot state is kept, and vectors keep draining.
-Flows in progress continue when ``enable`` returns to 1.
+A register write is applied in the clk domain by a transfer that follows it. STATUS bit 0 falls
+at the write and rises once a transfer that began after the write has completed, so that a read
+that completes 8 or more pclk cycles after the write completes reads 1. Every descriptor
+transferred after STATUS bit 0 rises uses the new values. A descriptor transferred before that
+may use the old or the new value: the order is free, and a test must accept either. STATUS bit 0
+reads 0 after ``apb_presetn`` until the first write has been applied. After ``rst_n`` alone it
+can read 1 while the clk domain is in reset and for up to 8 pclk cycles after the reset ends,
+while the clk copy is still at its reset values. ``enable = 0`` holds ``desc_ready`` low;
+descriptors already accepted are completed, slot state is kept, and vectors keep draining. Flows
+in progress continue when ``enable`` returns to 1.
 
 A counter value read is whole: it is the counter's value at one clock edge between 16 clocks
 before the read's setup phase and its completion. The counters register each event once

@@ -271,3 +271,27 @@ are in the files named in the first column.
      - 0
      - 0
      - 6,631 / 6,679 (cells), 63,722 / 54,996 (die)
+   * - r27_reset_fix, first netlist (76a01e7), both layouts, at 833 ps
+     - routed, flow timing; sign-off --only timing,layout,logic (base)
+     - +42.9 (base), +68.7 (compact) (flow)
+     - 0
+     - +11.1 (base), +11.0 (compact) (FF, flow)
+     - 0
+     - 0
+     - 6,699.8 (compact) (cells)
+   * - r27_reset_fix, second netlist (dbf5b36), compact insertion 306.9 ps; base pins moved
+     - routed, flow timing
+     - +68.4 (base), +39.8 (compact) (flow)
+     - 0
+     - +11.1 (FF, flow)
+     - 0
+     - 0
+     - 6,596.7 (base) (cells)
+   * - r27_reset_fix (6eb1997 compact, a4be8e2 base), all four configurations
+     - sign-off SIGNOFF PASS at 833 and 943 ps (working build, --record)
+     - +66.5 / +176.5 ps (base), +62.6 / +172.6 (compact)
+     - 0
+     - +10.4 (base), +10.6 (compact) (FF)
+     - 0
+     - 0
+     - 6,592.2 / 6,660.5 (cells), 63,722 / 54,996 (die)

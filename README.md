@@ -12,67 +12,75 @@ Release 1.3's outline and placement. The compact layout (die 54,996 um2) fits th
 smaller place for each engine, at most 55,000 um2, with the same pin edges and targets. Each
 layout is closed at 833 ps and signed off at both periods.
 
-![Routed compact layout of Release 1.6: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge above it, the logic in the 30.7 um centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/compact_routed.png)
+![Routed compact layout of Release 1.7: the SRAM bands north and south, the export buffer stack at the south-east corner with the export pins on the east edge above it, the logic in the 30.7 um centre band, the clock and signal wiring over the whole core, and the 48 spare-cell clusters as numbered red dots](runs/compact_routed.png)
 
-The current release is Release 1.6, commit eeb1cde. It removes the clock buffers that drove nothing from both
-layouts, brings the compact layout's static drop within the shares given to the chip by placing
-the pin channels' clock cells beside the grid's via columns, and gives the base layout the hold
-touch-up stage; the netlist, outlines, pins and feed points are unchanged. What changed in each
-release, with its build, verdicts, run times and the job's own targets, is in the Release
-history in `doc/`. The specification is in `doc/` as well (the plan, the interface, the design
-review and the integration notes), and the run records are in `runs/`.
+The current release is Release 1.7, commit 2212909. It mends two faults at the resets: an APB
+transfer set up right after `apb_presetn` had cut another completed with the cut transfer's
+response, and at power-up the clk side could take the pclk side's configuration before that
+side's reset had acted, so the engine could open without being enabled. The clk side now takes
+`apb_presetn` from its pin and answers no crossing request while it is low, and `apb_presetn`
+is an asynchronous input. Both layouts are built anew on the new netlist, with the outlines,
+pins and feed points unchanged. What changed in each release, with its build, verdicts, run
+times and the job's own targets, is in the Release history in `doc/`. The specification is in
+`doc/` as well (the plan, the interface, the design review and the integration notes), and the
+run records are in `runs/`.
 
 ## Targets and results
 
 The targets are the specification's locked limits of each configuration
 (`signoff/ffe_1g2.limits.toml`, `ffe.limits.toml`, `ffe_compact_1g2.limits.toml` and
-`ffe_compact.limits.toml`), named as there. Both layouts' figures come from sign-off with
-`--record` on the working build of 129da71 (rows `ffe_1g2`, `ffe`, `ffe_compact_1g2` and
-`ffe_compact` of `runs/signoff.csv`), with the drop of each rail from the same runs and the
-project's own checks on the same layouts (run record `r26_closure`). The release build of
-eeb1cde rebuilt each final layout identically.
+`ffe_compact.limits.toml`), named as there. The figures come from sign-off with `--record` on
+the working build (rows `ffe_1g2`, `ffe`, `ffe_compact_1g2` and `ffe_compact` of
+`runs/signoff.csv`, commit 2212909), with the drop of each rail from the same runs and the
+project's own checks on the same layouts (run record `r27_reset_fix`). All four ended in
+SIGNOFF PASS.
 
 | Figure | Target | base, 833 ps | base, 943 ps | compact, 833 ps | compact, 943 ps |
 |---|---|---|---|---|---|
 | configuration | | `ffe_1g2` | `ffe` | `ffe_compact_1g2` | `ffe_compact` |
 | `period_ns` of clk | 0.833 or 0.943 | 0.833 | 0.943 | 0.833 | 0.943 |
-| `setup_slack_ns`, SS, func | no negative slack | +57.0 ps | +167.0 ps | +47.8 ps | +157.8 ps |
-| `hold_slack_ns`, FF | no negative slack | +10.4 ps | +10.4 ps | +10.5 ps | +10.5 ps |
+| `setup_slack_ns`, SS, func | no negative slack | +66.5 ps | +176.5 ps | +62.6 ps | +172.6 ps |
+| `hold_slack_ns`, FF | no negative slack | +10.4 ps | +10.4 ps | +10.6 ps | +10.6 ps |
 | `max_delay_ns`, crossings between clk and pclk | one clk period | 0.833 | 0.943 | 0.833 | 0.943 |
 | port budgets (425 ps descriptors, 470 ps export, 4 ns APB and shift) | absolute | met | met | met | met |
 | `bench_desc_per_clk`, 64-byte frames, uniform slots | at least 0.6 | 0.8882 | 0.8882 | 0.8882 | 0.8882 |
 | `die_area_um2` | at most 63,722 (base), 55,000 (compact) | 63,721.5 | 63,721.5 | 54,996.2 | 54,996.2 |
-| `ir_drop_pct`, static, VDD / VSS | at most 3.0 | 2.44 / 2.33 | 2.15 / 2.05 | 2.54 / 1.39 | 2.25 / 1.23 |
+| `ir_drop_pct`, static, VDD / VSS | at most 3.0 | 2.41 / 2.10 | 2.13 / 1.85 | 2.55 / 1.48 | 2.25 / 1.31 |
 | `top_layer` | M7 | none above M7 | none above M7 | none above M7 | none above M7 |
-| `cells`, placed | at most 100,000 | 41,065 | 41,065 | 41,861 | 41,861 |
+| `cells`, placed | at most 100,000 | 40,956 | 40,956 | 42,050 | 42,050 |
 
 Setup and hold are sign-off's worst over both modes, which is at SS in func for setup and at FF
 for hold. The drop is an estimate on the SRAM powers of each limits file, which are scaled by
-1.20/1.06 at 833 ps. Power at the workload, with the SRAMs at their stated figures, is 91.0 and
-80.3 mW for the base layout and 91.2 and 80.5 mW for the compact layout at 833 and 943 ps
-(`power_mw` of the same rows). Each layout's own targets (insertion, skew, hold cells, the drop
-within the chip's shares, clock power, mean arrivals) are tabled against their figures in the
-run record `r26_closure`.
+1.20/1.06 at 833 ps. Power at the workload, with the SRAMs at their stated figures, is 90.8 and
+80.2 mW for the base layout and 90.9 and 80.2 mW for the compact layout at 833 and 943 ps
+(`power_mw` of the same rows). Each layout's own targets (insertion, skew, spread, hold cells,
+the drop within the chip's shares, clock power, mean arrivals) are tabled against their figures
+in the run record `r27_reset_fix`.
 
 ## Open items
 
-Every target that is missed is listed in `tb/pending` with its reason, and the project's own
-checks print a listed miss as a failure and do not count it. The third and fourth items are
-weaknesses, not misses.
+The project's own checks and sign-off pass. These are misses of the layouts' own bounds and
+known weaknesses, with their records:
 
-* The compact layout's registers spread over 49.0 ps at SS against the job's 35.0 ps
-  (`compact_register_spread`, run records `r21_compact_tree` and `r26_closure`).
-* The compact layout has 744 hold delay cells against the job's 700, 350 of them at the SRAM
-  inputs, 2.5% over Release 1.5's 726 where 2% was allowed (`compact_hold_cells`). The ratio
-  to the need (1.02 against 1.2) is met.
-* The compact layout's VDD drop at 833 ps, 2.544% at the lowest export buffer macro, is 0.006%
-  inside the 2.55% given to the chip; the base layout's VSS drop, 2.326% at the macro gate taps
-  of the north band's first pin channel, is 0.004% inside 2.33% (run record `r25_compact_drop`).
-* Five mutants survive sign-off's run at both grades (6, 98, 22, 110 and 103, in four entries),
-  with both bars met (28 of 30, 17 of 20).
+* The compact layout's VDD drop at 833 ps is 2.5504% at the lowest export buffer macro, 0.0004%
+  (0.003 mV) over the 2.55% share given to the block, so the chip's grid keeps 0.4496% where
+  0.45% was given. No grid change was tried there (`r27_reset_fix`, `r25_compact_drop`).
+* The compact layout's own extraction reads setup 2.4 ps lower than sign-off, where a bound of
+  1 ps was set; hold agrees within 0.52 ps (`r27_reset_fix`).
+* The compact layout's mean register arrival moved by +16.2 ps at SS and +14.6 ps at FF, so a
+  chip balanced to Release 1.6 must move that block's clock pin earlier (integration notes,
+  Clocks).
+* The power-up runs catch the old fault only from the start state that their seed draws, and
+  two cases are not run: clk starting late under a pending counter read, and a read cut with
+  `apb_psel` dropped one or two cycles after `apb_presetn` is sampled low (testbench notes,
+  `r27_reset_fix`).
+* Five mutants survive sign-off's run at both grades (6, 22, 97, 102 and 107), with both bars
+  met (28 of 30, 17 of 20). All but 97 are those that the entries of `tb/pending` describe under
+  their Release 1.3 numbers. Mutant 97 changes only when the counter snapshot loads while no
+  request is up, which no port shows.
 
 The known weaknesses behind these, and the older ones, are listed in the Release history under
-Release 1.6 and Release 1.5.
+Release 1.7 and the releases before it.
 
 ## Building and testing
 
@@ -83,7 +91,9 @@ The test command, which CI runs, is:
 It runs two groups side by side. One holds the project's own checks (`pytest` on the reference
 model and on the check scripts' cases, the clock-gate check with `make gate-check` and `make
 gate-check-cases`, and the bench's failing copies, `make bench-fail-cases`) and `signoff run
-signoff/ffe.toml --only lock,design,bench,coverage,mutants`. The other holds synthesis and
+signoff/ffe.toml --only lock,design,bench,coverage,mutants`. The bench's runs are the twelve of
+`design.json` and three more, the extra bench of `signoff/ffe_block.toml` (an APB transfer after
+one that `apb_presetn` cut, and power-up with both resets from a random start). The other holds synthesis and
 then, side by side, the base layout through the spare cells at the 1.2 GHz grade with the
 equivalence of the synthesized and placed netlists with the RTL, the early sign-off with
 `signoff/ffe_1g2.toml` and the floorplan and scan check, and the compact layout through the
@@ -102,7 +112,7 @@ is shared.
 | `make check-interface` | holds the die area, pins and feed points to the released layout's reference |
 | `make hold-report` | hold delay cells by class, against the need for 10 ps |
 | `make try-views` | reads the hand-off views back as a user would |
-| `make rtl-equal` | proves the RTL and the synthesized netlist equal to Release 1.2.1's RTL (needs the history) |
+| `make rtl-equal` | proves the export and the counters, and the synthesized netlist, equal to Release 1.2.1's RTL of those two units (needs the history) |
 | `make bank-proofs` | proves whether a bank change in `formal/bank_changes.txt` can show at a bank output |
 | `make model` | runs the Murphi models (outside CI) |
 | `make eco-layout`, `eco-stops`, `eco-signoff` | a metal-only change on either layout, with its patches in `eco/` or named by `ECO_PATCHES` |
@@ -113,7 +123,9 @@ and no buffer or inverter without a load),
 the SLVT share, the top layer, scan shift, the control outputs, the hold report (1.2 times the
 need, and 700 cells for the compact layout), the clock-gate check and its cases, the bench's
 failing copies, the bank proofs and `make rtl-equal`. Metal-only changes are described in the
-integration notes (Metal-only changes). The compact layout's rehearsal change is run with:
+integration notes (Metal-only changes). The compact layout's rehearsal change ran on Release
+1.5's compact layout, at commit 468d6bf, with the command below; it has not been run on the
+current layouts:
 
     make eco-signoff OUTLINE=compact ECO_PATCHES="$(ls tests/eco_rehearsal/*.patch | tr '\n' ' ')"
 
