@@ -8,7 +8,7 @@ the flow ends. The chip carries four engines, one per 400GbE port.
 The block is one flat level, `ffe`, on ASAP7 with the metal stack cut to M7, with two bank
 pipelines and 24 SRAM macros. One RTL and one netlist serve two speed grades, clk at 1.20 GHz
 (833 ps) and at 1.06 GHz (943 ps), and two layouts. The base layout (die 63,722 um2) keeps
-Release 1.3's outline and placement. The compact layout (die 54,996 um2) fits the chip's
+Release 1.3's outline, pins and feed points. The compact layout (die 54,996 um2) fits the chip's
 smaller place for each engine, at most 55,000 um2, with the same pin edges and targets. Each
 layout is closed at 833 ps and signed off at both periods.
 
@@ -93,10 +93,10 @@ model and on the check scripts' cases, the clock-gate check with `make gate-chec
 gate-check-cases`, and the bench's failing copies, `make bench-fail-cases`) and `signoff run
 signoff/ffe.toml --only lock,design,bench,coverage,mutants`. The bench's runs are the twelve of
 `design.json` and three more, the extra bench of `signoff/ffe_block.toml` (an APB transfer after
-one that `apb_presetn` cut, and power-up with both resets from a random start). The other holds synthesis and
-then, side by side, the base layout through the spare cells at the 1.2 GHz grade with the
-equivalence of the synthesized and placed netlists with the RTL, the early sign-off with
-`signoff/ffe_1g2.toml` and the floorplan and scan check, and the compact layout through the
+one that `apb_presetn` cut, and power-up with both resets from a random start). The other holds
+synthesis and then, side by side, the base layout through the spare cells at the 1.2 GHz grade
+with the equivalence of the synthesized and placed netlists with the RTL, the early sign-off
+with `signoff/ffe_1g2.toml` and the floorplan and scan check, and the compact layout through the
 spare cells with its floorplan and scan check.
 
 The layout targets (`make place`, `route`, `gds`, `check-floorplan`, `check-interface`,
