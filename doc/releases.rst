@@ -13,6 +13,10 @@ commit with an empty build folder rebuilds the release with ``make signoff`` (bo
      - Commit
      - Design
      - Sign-off configurations
+   * - 1.7
+     - 2212909
+     - reset fix in the APB unit and the crossings; both layouts built anew
+     - ``ffe_1g2``, ``ffe``, ``ffe_compact_1g2``, ``ffe_compact``
    * - 1.6
      - eeb1cde
      - Release 1.3's netlist; both layouts revised on all layers
@@ -47,6 +51,72 @@ commit with an empty build folder rebuilds the release with ``make signoff`` (bo
      - ``ffe``
 
 Before Release 1.3 there is one configuration, ``signoff/ffe.toml`` at 943 ps.
+
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of the RTL at the resets and builds both layouts anew from the new
+netlist, with the outlines, all pins and both feed phases of Release 1.6. Its commit is
+2212909. Sign-off with ``--record`` on the working build, after the project's own checks on
+the same layouts (all passed), ended in **SIGNOFF PASS** for ``signoff/ffe_1g2.toml``,
+``signoff/ffe.toml``, ``signoff/ffe_compact_1g2.toml`` and ``signoff/ffe_compact.toml``, 28
+checks passed in each, and renewed all four configurations' rows of ``runs/signoff.csv``.
+A whole ``make signoff-all SIGNOFF_ARGS=--release`` from a clean checkout of 2212909 with an
+empty build folder, with nothing else running, built both layouts from synthesis to GDS, ran the
+project's own checks on each (all passed), wrote each layout's hand-off views and ended with
+exit 0 in 93 minutes on this machine's 15 cores: **SIGNOFF PASS** for all four configurations, 29
+checks passed in each, ``lock`` and ``record`` among them
+(``runs/r27_reset_fix/release_verdicts.txt``). Each final def, v and odb is identical to that of
+the working build in another folder. The record is ``r27_reset_fix``.
+
+The test command (``make ci``) took 6 minutes 13 seconds on a clean clone of a4be8e2 with an
+empty home folder, with a sign-off run sharing the machine.
+
+What changed
+~~~~~~~~~~~~
+
+* An APB access that the master drops (``apb_psel`` low before it completes, as at
+  ``apb_presetn``) ends in that cycle, its snapshot handshake completes by itself and no access
+  starts until it has. Before, the next transfer completed with the cut transfer's data and
+  ``apb_pslverr``.
+* The clk side takes ``apb_presetn`` from its pin into a synchronizer and neither captures nor
+  acknowledges a transfer, nor takes a counter snapshot, while it is low; the snapshot's
+  acknowledge also waits for the ``rst_n`` pin. Before, at power-up the clk side could take
+  the pclk side's power-up configuration and open the engine without CTRL.enable.
+* ``apb_presetn`` is an asynchronous input in the constraints (one clk period from the pin to
+  each synchronizer, no budget), and the flow's setup check takes such inputs.
+* The bench gains the runs ``apb_abandon`` and ``powerup`` (two clock orders), as an extra bench
+  beside the description's twelve, and the control-output check a power-up case. Each fails on
+  Release 1.6's RTL.
+* The compact tree step refuses a macro tap that delays the latest register, and the base
+  layout takes its pins from its interface reference.
+* The interface states what power-up needs and guarantees, the port behaviour right after
+  ``apb_presetn``, and closes seven gaps and two false statements of Release 1.6's documents.
+* Review rows V1 to V4; integration notes with the new arrivals, drop and power.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The specification's targets of all four configurations are in the README's table, and each
+layout's own targets against Release 1.6 in ``r27_reset_fix``. Both of the compact layout's
+listed misses of Release 1.6 are met (spread 27.6 ps against 35.0, 541 hold delay cells against
+700), and both rows left ``tb/pending``.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The compact layout's VDD drop at 833 ps is 2.5504%, 0.0004% over its 2.55% share; no grid
+  change was tried at the export buffer stack.
+* The compact layout's own extraction reads setup 2.4 ps lower than sign-off (bound 1 ps); hold
+  agrees within 0.52 ps.
+* The compact layout's mean register arrival moved by +16.2 ps (SS) and +14.6 ps (FF); the chip
+  must move that block's clock pin earlier.
+* The ``powerup`` runs catch the old fault only from the start state of their seed (9), and the
+  simulator from unknown values cannot show it; clk starting late under a pending counter read,
+  and a read cut one or two cycles after ``apb_presetn`` is sampled low, are not run.
+* Mutant 97 (the snapshot enable's request term stuck at 1) survives and shows at no port; the
+  other four survivors carry on under new numbers.
+* The metal-only rehearsal was not run on the new layouts.
 
 Release 1.6
 -----------

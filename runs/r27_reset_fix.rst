@@ -278,6 +278,15 @@ compact layout's mean register arrival moved by +16.2 ps at SS and +14.6 ps at F
 balanced to Release 1.6 must bring the block's clock pin that much earlier (integration notes,
 Clocks). The base layout's moved by -3.2 and +0.4 ps.
 
+Release build
+-------------
+
+A clean checkout of 2212909 with an empty build folder and nothing else running ran ``make
+signoff-all SIGNOFF_ARGS=--release`` in 93 minutes on 15 cores, exit 0: **SIGNOFF PASS**
+for ``ffe_1g2``, ``ffe``, ``ffe_compact_1g2`` and ``ffe_compact``, 29 checks passed in each with
+``lock`` and ``record`` (``r27_reset_fix/release_verdicts.txt``). Each final def, v and odb is
+identical (SHA-256) to the working build's.
+
 Hand-off
 --------
 

@@ -2,10 +2,13 @@ Hand-off of both layouts, Release 1.7
 =====================================
 
 Each folder's files come from ``make handoff`` (``OUTLINE=base`` or ``OUTLINE=compact``) in the
-sign-off build of the reset fix. ``MANIFEST.txt`` is written by ``scripts/handoff_manifest.py``
+release build of 2212909, from a clean checkout with an empty build folder. ``MANIFEST.txt`` is written by ``scripts/handoff_manifest.py``
 and gives each view's size and SHA-256 with the commit it was built at; ``ffe_spares.txt`` is
 written by ``scripts/spare_map.py`` from the layout's final DEF and lists every spare cell with
 its type, place, cluster and state (48 clusters, all 528 spares free, in each layout). Both
 layouts were placed anew, so 240 of the base's and 402 of the compact layout's 576 cluster
 cells (spares and ties) lie elsewhere than in Release 1.6's maps, by up to 16.2 um and 33.8 um.
 The views themselves are build products and are not committed.
+
+The working build of the same layouts in another folder gave the same final def, v and odb and
+the same views, all but the GDS, whose header carries its date.

@@ -33,7 +33,9 @@ The targets are the specification's locked limits of each configuration
 the working build (rows `ffe_1g2`, `ffe`, `ffe_compact_1g2` and `ffe_compact` of
 `runs/signoff.csv`, commit 2212909), with the drop of each rail from the same runs and the
 project's own checks on the same layouts (run record `r27_reset_fix`). All four ended in
-SIGNOFF PASS.
+SIGNOFF PASS. A release build of 2212909 from a clean checkout with an empty build folder
+(`make signoff-all SIGNOFF_ARGS=--release`, 93 minutes) gave SIGNOFF PASS for all four with
+`lock` and `record`, and rebuilt each final layout identically.
 
 | Figure | Target | base, 833 ps | base, 943 ps | compact, 833 ps | compact, 943 ps |
 |---|---|---|---|---|---|
