@@ -69,8 +69,8 @@ checks passed in each, ``lock`` and ``record`` among them
 (``runs/r27_reset_fix/release_verdicts.txt``). Each final def, v and odb is identical to that of
 the working build in another folder. The record is ``r27_reset_fix``.
 
-The test command (``make ci``) took 6 minutes 13 seconds on a clean clone of a4be8e2 with an
-empty home folder, with a sign-off run sharing the machine.
+The test command (``make ci``) took 5 minutes 13 seconds on a clean clone of fc3ba8b with an
+empty home folder and nothing else running.
 
 What changed
 ~~~~~~~~~~~~
