@@ -256,9 +256,10 @@ Port behaviour at ``apb_presetn``: an APB transfer in progress is abandoned; a t
 setup phase starts during the reset or in the cycles after it ends waits (``apb_pready`` low)
 until the reset is no longer in effect, and then completes normally. A transfer whose setup
 phase starts in the two pclk cycles after ``apb_presetn`` is first sampled low, before the reset
-takes effect, may complete normally before it (a write is then cleared by the reset) or wait
-like one set up during the reset. Either is correct. A write abandoned after its setup phase may
-already be applied, and the clk domain may use its value until the reset values arrive.
+takes effect, may complete before it, with or without a wait state (a write is then cleared by
+the reset) or wait like one set up during the reset. Either is correct. A write abandoned after
+its setup phase may already be applied, and the clk domain may use its value until the reset
+values arrive.
 
 The two resets can be asserted at any time relative to each other, each at least for its
 minimum length. Any state in which the engine was left then returns to the behaviour above.
