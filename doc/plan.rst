@@ -299,10 +299,13 @@ A counter read that is not yet acknowledged waits while the clk domain is in res
 is taken from counters held in reset; a read already acknowledged completes with its snapshot.
 The acknowledge also waits for the ``rst_n`` pin, because in the first clk edges after clk starts
 the unit's reset copies still hold power-up values. A snapshot taken in those edges is never
-read, since no acknowledge tells of it, and the edge that raises one takes it again. When the master drops an access (``apb_psel``
-low before it completes, as at ``apb_presetn``), the access ends at once, its snapshot handshake
-completes its four phases by itself, and no new access is decoded until it has. A later read
-therefore never takes an earlier read's snapshot or acknowledge.
+read, since no acknowledge tells of it, and the edge that raises one takes it again.
+
+When the master drops an access before it completes (as at ``apb_presetn``), the access ends in
+the first cycle that is not an access phase, whether ``apb_psel`` is low or the next transfer's
+setup phase has begun. Its snapshot handshake completes its four phases by itself, and no new
+access is decoded until it has. A later read therefore never takes an earlier read's snapshot or
+acknowledge.
 
 Modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks, ``scan_en`` = 1). Every
 functional flop is a mux-D scan flop. There are 16 chains on clk and one on pclk, so no chain

@@ -1,8 +1,9 @@
 // APB3 slave with the configuration registers. Every output comes from a flop: an access is
 // decoded in the cycle it is first seen with psel, and answered in the next. A counter read
 // holds apb_pready low through a whole four-phase snapshot handshake, and the handshake is
-// therefore idle again when the access completes. An access that the master drops (psel low
-// before it completes, as at apb_presetn) ends at once, and its handshake runs on by itself.
+// therefore idle again when the access completes. An access that the master drops (as at
+// apb_presetn) ends in the first cycle without an access phase, whether psel is low or a new
+// setup phase has begun, and its handshake runs on by itself.
 module ffe_apb (
   input  logic        pclk,
   input  logic        presetn,
@@ -64,7 +65,7 @@ module ffe_apb (
   assign handshake_idle = ~cnt_req & ~cnt_captured;
   assign start   = apb_psel & ~busy & handshake_idle;
   assign finish  = apb_psel & apb_penable & ready_q;
-  assign abandon = busy & ~apb_psel;
+  assign abandon = busy & ~(apb_psel & apb_penable);
 
   assign is_mapped  = word <= WORD_LAST;
   assign is_counter = (word >= WORD_COUNTER) & is_mapped;
