@@ -43,17 +43,19 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Crossings between clk and pclk
 # Runs of the bench beyond the twelve of the design description: an APB transfer
-# set up right after apb_presetn has cut another, and power-up with both resets
-# from a random start state, with pclk starting late and with both clocks running
+# set up right after apb_presetn has cut another, with psel dropped and with psel
+# kept high into the next setup phase, and power-up with both resets from a random
+# start state, with pclk starting late and with both clocks running
 [[extra_bench]]
 top = "ffe_tb"
 files = ["tb/ffe_tb_pkg.sv", "tb/ffe_tb.sv"]
 plusargs = ["+test=apb_abandon +seed=13",
   "+test=powerup +seed=14 +pclk_start_ns=100 +verilator+rand+reset+2 +verilator+seed+9",
-  "+test=powerup +seed=17 +verilator+rand+reset+2 +verilator+seed+9"]
+  "+test=powerup +seed=17 +verilator+rand+reset+2 +verilator+seed+9",
+  "+test=apb_cut_setup +seed=19"]
 
+# Crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.cfg_req", "u_cdc.cfg_ack_clk", "u_apb.cnt_req", "u_cdc.cnt_ack_clk"]

@@ -48,6 +48,10 @@ module ffe_tb;
   localparam int NEXT_CTRL_WRITE = 4;
   localparam int NEXT_KINDS = 5;
 
+  // Cut transfers of abandon_round other than a counter read
+  localparam int CUT_LIMIT_WRITE = -1;
+  localparam int CUT_LIMIT_READ = -2;
+
   // The clk copy of enable as the ports tell it
   localparam int ENABLE_OFF = 0;
   localparam int ENABLE_ON = 1;
@@ -188,6 +192,10 @@ module ffe_tb;
   bit apb_saw_reset = 1'b0;
   int counter_wait_min = 1000;
   int counter_wait_max = 0;
+
+  // Run apb_cut_setup: the master samples apb_presetn on pclk, so it drives the cut transfer through
+  // edge 0 and keeps apb_psel high into the next setup phase
+  bit apb_drive_through_reset = 1'b0;
 
   // Descriptor driver and generator
   real desc_slot_time = -1.0;
@@ -616,7 +624,8 @@ module ffe_tb;
     apb_penable = 1'b1;
     forever begin
       @(posedge pclk);
-      if (apb_abandon_count != abandon_mark) begin
+      // A master that drives through edge 0 takes a response there as the transfer's end
+      if (apb_abandon_count != abandon_mark && !(apb_drive_through_reset && apb_pready === 1'b1)) begin
         abandoned = 1'b1;
         break;
       end
@@ -725,8 +734,10 @@ module ffe_tb;
         $display("apb_presetn low at %0.3f ns for %0d pclk cycles", $realtime, presetn_request_cycles);
       apb_presetn = 1'b0;
       apb_abandon_count++;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      if (!apb_drive_through_reset) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
       repeat (presetn_request_cycles)
         @(posedge pclk);
       #(2.0 * pclk_drive);
@@ -2829,10 +2840,12 @@ module ffe_tb;
       return pick;
     endfunction
 
-    // A read of counter first, or with first < 0 a FLOW_LIMIT write of first_data, is held for held
-    // access cycles, and then apb_presetn falls and psel drops before edge 0. The next transfer is
-    // set up right after edge 0, while the reset has not yet acted.
-    task abandon_round(int first, int held, bit [31:0] first_data, int next_kind);
+    // A read of counter first, a FLOW_LIMIT write of first_data (CUT_LIMIT_WRITE) or a FLOW_LIMIT
+    // read (CUT_LIMIT_READ) is held for held access cycles, and then apb_presetn falls and psel drops
+    // before edge 0. The next transfer is set up right after edge 0, while the reset has not yet
+    // acted. With apb_drive_through_reset the cut transfer is still driven at edge 0, in its access
+    // phase or, with in_setup, in its setup phase.
+    task abandon_round(int first, int held, bit [31:0] first_data, int next_kind, bit in_setup = 1'b0);
       bit [31:0] rdata;
       logic err;
       bit abandoned;
@@ -2855,10 +2868,12 @@ module ffe_tb;
       longint low;
       longint high;
       string cut;
+      string cut_name;
       string what;
 
       length = rng.range(8, 10);
-      second = farthest_counter(first < 0 ? DESC : first);
+      // DESC_COUNT lies far above the 32 that a cut FLOW_LIMIT read returns
+      second = first == CUT_LIMIT_READ ? DESC : farthest_counter(first < 0 ? DESC : first);
       write = 1'b0;
       wdata = 0;
       case (next_kind)
@@ -2886,14 +2901,27 @@ module ffe_tb;
           wdata = 1;
         end
       endcase
-      if (first >= 0) begin
-        first_err = 1'b0;
-        cut = $sformatf("a read of %s held %0d access cycles", counter_name(first), held);
-      end else begin
-        first_err = first_data == 0 || first_data > 32;
-        cut = $sformatf("a write of %h to FLOW_LIMIT", first_data);
+      first_err = first == CUT_LIMIT_WRITE && (first_data == 0 || first_data > 32);
+      cut_name = first >= 0 ? counter_name(first) : "FLOW_LIMIT";
+      if (first == CUT_LIMIT_READ) begin
+        first_low = longint'(reg_limit);
+        first_high = longint'(reg_limit);
       end
-      what = $sformatf("%s at %h set up right after apb_presetn cut %s", next_name(next_kind), addr, cut);
+      if (first == CUT_LIMIT_WRITE)
+        cut = $sformatf("a write of %h to FLOW_LIMIT", first_data);
+      else
+        cut = $sformatf("a read of %s", cut_name);
+      if (in_setup)
+        cut = {cut, " in its setup phase at edge 0"};
+      else if (apb_drive_through_reset)
+        cut = {cut, $sformatf(" still waiting at edge 0 after %0d access cycles", held)};
+      else if (first >= 0)
+        cut = {cut, $sformatf(" held %0d access cycles", held)};
+      if (apb_drive_through_reset)
+        what = $sformatf("%s at %h set up with apb_psel kept high after apb_presetn cut %s", next_name(next_kind),
+                         addr, cut);
+      else
+        what = $sformatf("%s at %h set up right after apb_presetn cut %s", next_name(next_kind), addr, cut);
       ctrl_before = reg_ctrl;
       ctrl_after = 0;
       abandon_rounds++;
@@ -2901,8 +2929,16 @@ module ffe_tb;
       pclk_align();
       fork
         begin
+          // A setup phase to be cut is driven in the cycle in which apb_presetn falls
+          if (in_setup) begin
+            @(posedge pclk);
+            #(pclk_drive);
+            apb_slot_time = $realtime;
+          end
           if (first >= 0)
             apb_access(1'b0, counter_address(first), 0, rdata, err, abandoned, waits);
+          else if (first == CUT_LIMIT_READ)
+            apb_access(1'b0, FLOW_LIMIT, 0, rdata, err, abandoned, waits);
           else
             apb_access(1'b1, FLOW_LIMIT, first_data, rdata, err, abandoned, waits);
           first_setup = apb_setup_clk_edge;
@@ -2930,17 +2966,17 @@ module ffe_tb;
             case (next_kind)
               NEXT_COUNTER: begin
                 counter_bounds(second, apb_setup_clk_edge, low, high);
-                telling = first_err || (first >= 0 && (first_high < low || first_low > high));
+                telling = first_err || (first != CUT_LIMIT_WRITE && (first_high < low || first_low > high));
                 if (err !== 1'b0)
                   fail($sformatf("%s: pslverr %b", what, err));
                 if (longint'(rdata) < low || longint'(rdata) > high)
                   fail($sformatf("%s: %s reads %0d, outside its values %0d to %0d%s", what, counter_name(second),
                                  rdata, low, high,
-                                 first >= 0 && longint'(rdata) >= first_low && longint'(rdata) <= first_high ?
-                                 $sformatf(", and within %s's %0d to %0d", counter_name(first), first_low, first_high) : ""));
+                                 first != CUT_LIMIT_WRITE && longint'(rdata) >= first_low && longint'(rdata) <= first_high ?
+                                 $sformatf(", and within %s's %0d to %0d", cut_name, first_low, first_high) : ""));
               end
               NEXT_CTRL_READ: begin
-                telling = first_err || (first >= 0 && first_low > 1);
+                telling = first_err || (first != CUT_LIMIT_WRITE && first_low > 1);
                 if (err !== 1'b0)
                   fail($sformatf("%s: pslverr %b", what, err));
                 if (rdata !== 0 && rdata !== ctrl_before)
@@ -2970,14 +3006,16 @@ module ffe_tb;
               abandon_telling_kind[next_kind]++;
             end
             if (verbose)
-              $display("apb_abandon: %s: %0d wait states, %s, data %h, pslverr %b", what, waits,
+              $display("%s: %s: %0d wait states, %s, data %h, pslverr %b", test_name, what, waits,
                        before_effect ? "before the reset's effect" : "after the reset", rdata, err);
           end
         end
         begin
-          wait (apb_psel === 1'b1);
-          repeat (held)
-            @(posedge pclk);
+          if (!in_setup) begin
+            wait (apb_psel === 1'b1);
+            repeat (held)
+              @(posedge pclk);
+          end
           pulse_presetn(length);
         end
       join
@@ -3031,6 +3069,56 @@ module ffe_tb;
                abandon_rounds, held_max, abandon_telling, abandon_telling_kind[0], abandon_telling_kind[1],
                abandon_telling_kind[2], abandon_telling_kind[3], abandon_telling_kind[4], abandon_before_effect,
                abandon_max_waits);
+      for (int kind = 0; kind < NEXT_KINDS; kind++)
+        if (abandon_telling_kind[kind] == 0)
+          fail($sformatf("bench: no round in which a %s tells its own response from the cut one's", next_name(kind)));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Run apb_cut_setup: as apb_abandon, with the cut transfer driven through edge 0 and the next
+    // one set up at once, apb_psel staying high
+
+    task test_apb_cut_setup();
+      int held_max;
+      int access_rounds;
+
+      configure(32, 0, 1'b1);
+      traffic_setup_mixed();
+      ready_mode = 3;
+      ready_per_mille = 700;
+      traffic_start();
+      clk_wait(rng.range(600, 900));
+
+      // A cut read must still be waiting at edge 0, which is its access cycle held + 1
+      check_counters();
+      held_max = counter_wait_min - 1 < 6 ? counter_wait_min - 1 : 6;
+      if (held_max < 0)
+        fail("bench: a counter read took no wait state, so none can be cut");
+      apb_drive_through_reset = 1'b1;
+
+      // Counter reads cut in their access phase
+      for (int held = 0; held <= held_max; held++)
+        for (int kind = 0; kind < NEXT_KINDS; kind++)
+          abandon_round((held + kind) % 5, held, 0, kind);
+
+      // Reads and FLOW_LIMIT writes cut in their setup phase
+      access_rounds = abandon_rounds;
+      for (int kind = 0; kind < NEXT_KINDS; kind++) begin
+        abandon_round(kind, 0, 0, kind, 1'b1);
+        abandon_round(CUT_LIMIT_READ, 0, 0, kind, 1'b1);
+        abandon_round(CUT_LIMIT_WRITE, 0, 32, kind, 1'b1);
+        abandon_round(CUT_LIMIT_WRITE, 0, 32'h108, kind, 1'b1);
+      end
+
+      apb_drive_through_reset = 1'b0;
+      traffic_stop();
+      ready_mode = 0;
+      drain();
+      check_counters_exact();
+      $display("apb_cut_setup: %0d rounds, %0d with a read cut in its access phase after 0 to %0d access cycles and %0d with a transfer cut in its setup phase, %0d in which the cut transfer's response would fail the next one (%0d %0d %0d %0d %0d by kind), %0d completed before the reset took effect, at most %0d wait states",
+               abandon_rounds, access_rounds, held_max, abandon_rounds - access_rounds, abandon_telling,
+               abandon_telling_kind[0], abandon_telling_kind[1], abandon_telling_kind[2], abandon_telling_kind[3],
+               abandon_telling_kind[4], abandon_before_effect, abandon_max_waits);
       for (int kind = 0; kind < NEXT_KINDS; kind++)
         if (abandon_telling_kind[kind] == 0)
           fail($sformatf("bench: no round in which a %s tells its own response from the cut one's", next_name(kind)));
@@ -3202,6 +3290,7 @@ module ffe_tb;
       "workload": default_watchdog = 200_000;
       "reset_sweep", "counter_sweep": default_watchdog = 2_000_000;
       "apb_abandon": default_watchdog = 200_000;
+      "apb_cut_setup": default_watchdog = 200_000;
       "powerup": default_watchdog = 40_000;
       default: default_watchdog = 1_000_000;
     endcase
@@ -3262,6 +3351,7 @@ module ffe_tb;
       "cases": bench.test_cases();
       "stalls": bench.test_stalls();
       "apb_abandon": bench.test_apb_abandon();
+      "apb_cut_setup": bench.test_apb_cut_setup();
       "powerup": bench.test_powerup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -35,9 +35,9 @@ expect 2 --design design.json --out "$out/none.json"
 
 # The runs of the description come first, then the extra bench's
 python3 scripts/bench_runs.py --design design.json --extra signoff/ffe_block.toml >"$out/runs.txt" 2>&1
-if [ "$(wc -l <"$out/runs.txt")" -eq 15 ] && [ "$(sed -n 13p "$out/runs.txt")" = "+test=apb_abandon +seed=13" ]; then
+if [ "$(wc -l <"$out/runs.txt")" -eq 16 ] && [ "$(sed -n 13p "$out/runs.txt")" = "+test=apb_abandon +seed=13" ]; then
   passed=$((passed + 1))
-  echo "ok   fifteen runs, the extra bench's after the description's"
+  echo "ok   sixteen runs, the extra bench's after the description's"
 else
   failed=$((failed + 1))
   echo "FAIL the run list:"
