@@ -521,52 +521,6 @@ foreach inst [$block getInsts] {
   }
   dict lappend port_leaves [[$clock getNet] getName] $inst
 }
-
-# Early leaves
-# With leaf_balance_early, an ungated leaf whose registers all lie more than
-# the window before the mean at the slow corner is judged as a port leaf too.
-# Its buffer comes later only by taking a smaller size, which also unloads the
-# nets above, so no other register comes later.
-if {$leaf_balance_early} {
-  set early_leaves [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]
-        || [is_spare $inst] || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
-      continue
-    }
-    set leaf_name [[[$inst findITerm CLK] getNet] getName]
-    if {[dict exists $port_leaves $leaf_name]} {
-      continue
-    }
-    dict lappend early_leaves $leaf_name $inst
-  }
-  set early_count 0
-  dict for {leaf_name registers} $early_leaves {
-    set leaf_driver ""
-    foreach iterm [[$block findNet $leaf_name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf_driver [$iterm getInst]
-      }
-    }
-    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
-      continue
-    }
-    set early 1
-    set mean [dict get $port_means $lift_scene]
-    foreach inst $registers {
-      set late [late_clock_arrival [get_pins [string map {\\ ""} "[$inst getName]/CLK"]] $lift_scene]
-      if {$late eq "" || $late >= $mean - $port_register_window} {
-        set early 0
-      }
-    }
-    if {$early} {
-      dict set port_leaves $leaf_name $registers
-      incr early_count
-    }
-  }
-  puts "early leaves: $early_count of [dict size $early_leaves] ungated register leaves judged"
-}
 set port_taps 0
 set leaves_resized 0
 set port_leaf_lines {}

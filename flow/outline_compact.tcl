@@ -81,12 +81,6 @@ set macro_clock_spread 56
 # ps after, and 306.9 ps routed, over the 300 ps target. A tap may no longer
 # delay the latest register.
 set macro_tap_lateness 0.0
-# On the netlist whose APB unit ends an access at any cycle without an access
-# phase, four leaves of counter registers hung on one BUFx24 a level short of
-# the others and came 14 to 19 ps before the mean (248.0 ps against 266.8 at
-# SS), which set the register spread at 40.0 ps. Such wholly early leaves take
-# a smaller buffer.
-set leaf_balance_early 1
 
 # Hold repair
 # Hold cells on the exp_ready paths into the output stage took setup to

@@ -267,9 +267,6 @@ set port_tap_levels 2
 # only those of port registers
 set leaf_resize_cells {}
 set leaf_balance_all 0
-# With leaf_balance_early, so is every ungated leaf of registers that lies
-# wholly before the window at the slow corner
-set leaf_balance_early 0
 # With leaf_balance_all, a gate copy's leaf may take one of these sizes
 set copy_resize_cells {}
 # A clock cell (tree buffer, tap or gate copy) further than this along its
