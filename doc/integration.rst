@@ -12,23 +12,20 @@ From Release 1.4 there are two layouts of the same netlist. The base layout is R
 unchanged. The compact derivative fits the chip's smaller place for each engine (die at most
 55,000 um2), with the same pin edges, the same function and the same targets; its outline,
 pin spans, feed phase, clock arrivals, power and drop differ, and each section below gives both.
-Figures of both layouts come from the sign-off of Release 1.7 (run record of the reset fix),
-unless a line names another run.
+Figures of both layouts come from the sign-off of Release 1.8 (run record of the cut transfer
+after ``apb_presetn``), unless a line names another run.
 
-Release 1.7 mends two faults at the resets in the RTL, so both layouts are built anew from a new
-netlist. For the chip it changes, against Release 1.6:
+Release 1.8 mends a fault of the APB unit, so both layouts are built anew from a new netlist.
+For the chip it changes, against Release 1.7:
 
-* the behaviour at the ports: a transfer set up right after ``apb_presetn`` has cut another
-  gets its own response, and with both resets from power-up the engine stays closed until
-  CTRL.enable is written (interface, Resets);
-* ``apb_presetn`` is now an asynchronous input with no budget (Port budgets, Resets), and
-  ``rst_n`` reaches a second port register, the counter snapshot's acknowledge;
-* the clock arrivals: the compact layout's mean register arrival is 16.2 ps later at SS and
-  14.6 ps later at FF, the base layout's 3.2 ps earlier and 0.4 ps later (Clocks), so a chip
-  balanced to Release 1.6 must move the compact block's clock pin earlier by that much;
-* the drop: the compact layout's VDD drop at 833 ps is 2.5504%, 0.0004% over its 2.55% share,
-  and the base's VSS drop falls to 2.10% (Power);
-* power at the workload: 90.8 and 80.2 mW (base), 90.9 and 80.2 mW (compact) per engine;
+* the behaviour at the ports: a transfer set up at once after ``apb_presetn`` has cut another,
+  with ``apb_psel`` kept high, gets its own response (interface, Resets);
+* the clock arrivals: the base layout's mean register arrival is 12.1 ps later at SS and 8.0 ps
+  later at FF, the compact layout's 0.2 ps and 0.8 ps earlier (Clocks), so a chip balanced to
+  Release 1.7 must move the base block's clock pin earlier by that much;
+* the drop: the compact layout's VDD drop at 833 ps is 2.542%, inside its 2.55% share, and its
+  VSS drop rises to 1.73% (Power);
+* power at the workload: 90.9 and 80.2 mW (base), 90.9 and 80.2 mW (compact) per engine;
 * the hand-off views, the spare maps and the manifests of both layouts, all renewed.
 
 The outlines, every pin (place, layer and shape) and the feed points are those of Release 1.5;
@@ -111,27 +108,27 @@ depend on the grade, but it does on the layout:
      - Latest register
      - Earliest sink (an SRAM)
    * - base, SS
-     - 247.1 ps (Release 1.6: 250.3)
-     - 300.4 ps (290.1)
-     - 225.4 ps (232.7)
+     - 259.2 ps (Release 1.7: 247.1)
+     - 302.7 ps (300.4)
+     - 237.9 ps (225.4)
    * - base, FF
-     - 168.0 ps (167.6)
-     - 205.6 ps (197.7)
-     - 156.5 ps (154.9)
+     - 176.1 ps (168.0)
+     - 209.7 ps (205.6)
+     - 164.1 ps (156.5)
    * - compact, SS
-     - 254.5 ps (238.3)
-     - 287.2 ps (289.3)
-     - 232.7 ps (225.8)
+     - 247.2 ps (247.4)
+     - 288.0 ps (287.2)
+     - 228.4 ps (232.7)
    * - compact, FF
-     - 173.3 ps (158.7)
-     - 201.5 ps (199.0)
-     - 159.2 ps (146.1)
+     - 166.9 ps (167.7)
+     - 194.1 ps (201.5)
+     - 155.1 ps (159.2)
 
 The SRAM clock pins are clocked ahead of the latest register on purpose, to cover the SRAMs'
-55 ps hold time: between 48.6 and 75.0 ps at SS (23.6 and 49.1 ps at FF) in the base layout,
-and between 11.4 and 54.5 ps at SS (11.8 and 42.3 ps at FF) in the compact one; the spread of all
-clock pins stays within the 80 ps skew limit. For ``pclk`` the mean arrival is 91.0 ps at SS and
-61.0 ps at FF in the base layout, and 93.5 and 63.3 ps in the compact one. The spare flops are ``clk``
+55 ps hold time: between 34.1 and 64.8 ps at SS (19.5 and 47.1 ps at FF) in the base layout,
+and between 12.1 and 59.5 ps at SS (7.3 and 39.0 ps at FF) in the compact one; the spread of all
+clock pins stays within the 80 ps skew limit. For ``pclk`` the mean arrival is 87.9 ps at SS and
+58.3 ps at FF in the base layout, and 111.9 and 72.0 ps in the compact one. The spare flops are ``clk``
 sinks and lie within the registers' spread. Mean arrivals are from
 ``make try-views`` on the sign-off build, the others from the project's clock check on the
 same layouts.
@@ -145,7 +142,7 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers, as sign-off measures them.
 They are absolute and the same at both grades, so at 833 ps the block keeps 110 ps less of each
-than at 943 ps (plan, Port budgets). The port registers lie within 26.2 ps (base) and 14.9 ps
+than at 943 ps (plan, Port budgets). The port registers lie within 17.4 ps (base) and 19.3 ps
 (compact) of the mean arrival at every corner.
 An input budget is the time after that edge by which the chip delivers the signal at the pin,
 and an output budget is the time that the chip takes from the pin to the next edge at its
@@ -249,33 +246,33 @@ stated figures (scaled by 1.20/1.06 for the faster grade), are:
      - compact, 833 ps
      - compact, 943 ps
    * - IR drop, VDD, of the 3% per rail that block and chip share
-     - 2.41% (16.9 mV)
-     - 2.13% (14.9 mV)
-     - 2.55% (17.9 mV)
-     - 2.25% (15.8 mV)
+     - 2.43% (17.0 mV)
+     - 2.15% (15.0 mV)
+     - 2.54% (17.8 mV)
+     - 2.24% (15.7 mV)
    * - IR drop, VSS
-     - 2.10% (14.7 mV)
-     - 1.85% (13.0 mV)
-     - 1.48% (10.4 mV)
-     - 1.31% (9.2 mV)
+     - 2.08% (14.6 mV)
+     - 1.84% (12.9 mV)
+     - 1.73% (12.1 mV)
+     - 1.53% (10.7 mV)
    * - power, total / SRAMs / standard cells (mW)
-     - 90.8 / 72.8 / 18.01
-     - 80.2 / 64.2 / 15.93
-     - 90.9 / 72.9 / 17.99
-     - 80.2 / 64.3 / 15.91
+     - 90.9 / 72.8 / 18.08
+     - 80.2 / 64.3 / 15.99
+     - 90.9 / 72.9 / 17.93
+     - 80.2 / 64.3 / 15.85
    * - standard cells: clock network / sequential / combinational / leakage (mW)
-     - 6.68 / 6.71 / 4.63 / 0.10
-     - 5.90 / 5.93 / 4.09 / 0.10
-     - 6.33 / 6.73 / 4.93 / 0.09
-     - 5.59 / 5.95 / 4.36 / 0.09
+     - 6.68 / 6.72 / 4.68 / 0.10
+     - 5.91 / 5.94 / 4.14 / 0.10
+     - 6.33 / 6.73 / 4.87 / 0.09
+     - 5.59 / 5.95 / 4.31 / 0.09
 
 Both layouts' worst VDD drop is at the lowest export buffer macro
 (``u_export.g_lane[0].u_rf.u_macro``, at the south-east corner). In the compact layout it is
-2.5504% (17.853 mV), 0.0004% over the 2.55% share given in Release 1.4. The base layout's worst
-VSS drop is at the macro gate taps in the north band's first pin channel (2.10%), and the compact
-layout's at a trunk buffer of the tree in the centre band (1.48%). The chip's grid down to the
-feed points may drop 0.4496% on VDD and 0.90% on VSS at 1.20 GHz (3% less the larger drop of the
-two layouts on each rail), against the 0.45% and 0.67% given in Release 1.4.
+2.542% (17.8 mV), inside the 2.55% share given in Release 1.4. Both layouts' worst VSS drop is at
+a buffer of the clock tree between the SRAMs of the south band, a leaf buffer in the base
+layout (2.08%) and a trunk buffer in the compact one (1.73%). The chip's grid down to the feed points may drop 0.458% on
+VDD and 0.919% on VSS at 1.20 GHz (3% less the larger drop of the two layouts on each rail),
+against the 0.45% and 0.67% given in Release 1.4.
 Four engines draw about 363 mW at 1.20 GHz and 321 mW at 1.06 GHz.
 
 Clock gates
@@ -283,7 +280,7 @@ Clock gates
 
 From Release 1.2 each bank has, beside its bank gate on ``clk``, a gate of its own for each of
 the four flow-end store entries, for the loaded row and for the result row: 16 gates in the
-RTL, which the layout copies by place into 291 (base) and 330 (compact) gates of at most 28
+RTL, which the layout copies by place into 291 (base) and 337 (compact) gates of at most 28
 registers each, and 28 more beside the SRAM clock pins.
 All are the kit's latch-based ICGs. The store entries and the two rows hold 7,036 registers
 that load in under half the clocks at the workload, and a register clocked in every cycle
@@ -335,7 +332,9 @@ legalized, and all are free. Release 1.6 keeps both layouts' placements, and eac
 written again from its layout's final DEF. Release 1.7 places both layouts anew on the netlist
 of the reset fix, in the same 48 clusters: 240 of the base's and 402 of the compact layout's 576
 cluster cells stand elsewhere, by up to 16.2 and 33.8 um, and all 528 spares of each layout are
-free.
+free. Release 1.8 places both layouts anew again: 239 of the base's and 400 of the compact
+layout's cluster cells stand elsewhere than in Release 1.7, by up to 16.7 and 46.3 um, and all
+528 spares of each layout are free.
 
 Metal-only changes
 ------------------
@@ -430,10 +429,11 @@ view's size, SHA-256 and the commit it came from.
 From Release 1.2 the timing views read no port better than the block's own sign-off timing,
 and no port more than 15 ps worse, at SS setup and FF hold in both the functional and the shift
 mode, with the budgets counted from the mean clock arrival without the board-side driver
-(``clk`` 233.2 ps at SS and 161.6 ps at FF, ``pclk`` 76.4 and 54.2 ps, in the base layout;
-``clk`` 240.7 and 166.8 ps, ``pclk`` 78.1 and 56.3 ps, in the compact one). In Release 1.7 the
-views read at most 8.4 ps worse than the block (``exp_data`` hold at FF, base) and 6.1 ps (the
-scan outputs, compact); where they differ, the views' figure is the one to use. ``make handoff`` measures each port against the block and adds the difference
+(``clk`` 245.3 ps at SS and 169.6 ps at FF, ``pclk`` 73.2 and 51.6 ps, in the base layout;
+``clk`` 232.2 and 160.0 ps, ``pclk`` 82.3 and 59.6 ps, in the compact one). In Release 1.8 the
+views read at most 5.4 ps worse than the block (``apb_*`` outputs, setup at SS, base) and
+11.9 ps (the scan outputs, setup at SS, compact); where they differ, the views' figure is the
+one to use. ``make handoff`` measures each port against the block and adds the difference
 to the port's arcs where the tool's model read it better, and ``make try-views`` reads the
 written views back in both modes and fails on any optimistic port (run record of the timing
 views). No extra margin at the inputs is needed. The clock-to-output arcs do not carry the

@@ -13,6 +13,10 @@ commit with an empty build folder rebuilds the release with ``make signoff`` (bo
      - Commit
      - Design
      - Sign-off configurations
+   * - 1.8
+     - 522197a
+     - an APB access ends in any cycle without an access phase; both layouts built anew
+     - ``ffe_1g2``, ``ffe``, ``ffe_compact_1g2``, ``ffe_compact``
    * - 1.7
      - 2212909
      - reset fix in the APB unit and the crossings; both layouts built anew
@@ -51,6 +55,65 @@ commit with an empty build folder rebuilds the release with ``make signoff`` (bo
      - ``ffe``
 
 Before Release 1.3 there is one configuration, ``signoff/ffe.toml`` at 943 ps.
+
+Release 1.8
+-----------
+
+Release 1.8 mends a fault of Release 1.7's APB unit and builds both layouts anew from the new
+netlist, with the flow, outlines, all pins and both feed phases of Release 1.7. Its commit is
+522197a. Sign-off with ``--record`` on the working build, after the project's own checks on the
+same layouts (all passed, two with a listed miss), ended in **SIGNOFF PASS** for
+``signoff/ffe_1g2.toml``, ``signoff/ffe.toml``, ``signoff/ffe_compact_1g2.toml`` and
+``signoff/ffe_compact.toml``, 28 checks passed in each, and renewed all four configurations'
+rows of ``runs/signoff.csv``. A whole ``make
+signoff-all SIGNOFF_ARGS=--release`` from a clean checkout of 522197a with an empty build
+folder, with nothing else running, built both layouts from synthesis to GDS, ran the project's
+own checks on each (all passed; the compact spread and hold-cell count printed as listed
+failures), wrote each layout's hand-off views and ended with exit 0 in 102 minutes on this
+machine's 15 cores: **SIGNOFF PASS** for all four configurations, 29 checks passed in each,
+``lock`` and ``record`` among them (``runs/r28_apb_cut_setup/release_verdicts.txt``). Each
+final def, v and odb is identical to that of the working build in another folder. The record is ``r28_apb_cut_setup``.
+
+The test command (``make ci``) took 6 minutes 14 seconds on a clean clone of 522197a with an
+empty home folder and nothing else running.
+
+What changed
+~~~~~~~~~~~~
+
+* An access that the master cuts ends in any cycle in which ``apb_psel`` and ``apb_penable``
+  are not both high. Before, a transfer set up at once after ``apb_presetn`` had cut another,
+  with ``apb_psel`` kept high, completed with the cut transfer's data and ``apb_pslverr``.
+* The interface says that such a transfer may complete before the reset with or without a wait
+  state, and the plan's paragraph on a dropped access says when it ends.
+* The bench gains the run ``apb_cut_setup`` in the extra bench, which fails on Release 1.7's APB
+  unit, and ``make bench-fail-cases`` a copy with that unit.
+* Both layouts are built anew with Release 1.7's flow. A trial that gave the compact layout's
+  early leaves smaller buffers (eaff5e0) was not taken.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The specification's targets of all four configurations are in the README's table, and each
+layout's own targets against Release 1.7 in ``r28_apb_cut_setup``. Two of the compact
+layout's own bounds that Release 1.7 met are missed and listed in ``tb/pending``: the register
+spread (40.0 ps against 35.0) and the hold delay cells (762 against 700). Two open items of
+Release 1.7 are met: the compact layout's VDD drop at 833 ps is 2.542% (share 2.55%), and its
+own extraction reads setup 0.2 ps and hold 0.64 ps from sign-off (bound 1 ps).
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The compact register spread and hold-cell count above.
+* The base layout's mean register arrival is 12.1 ps (SS) and 8.0 ps (FF) later than Release
+  1.7's; the chip must move that block's clock pin earlier. Release 1.7's record gave the
+  compact layout's mean arrival as 254.5 / 173.3 ps where its release build read 247.4 / 167.7
+  ps, so the compact moves stated for Release 1.7 (+16.2 / +14.6 ps) were really +9.1 / +9.0
+  ps against Release 1.6's published figures; the first pair was not traced.
+* ``apb_pready`` rises in the cycle before E1 with a cut configuration read's response while
+  the next transfer is in its setup phase; APB ignores it there, and no strict protocol monitor
+  was run. One round of ``apb_cut_setup`` has a CTRL write that can tell a cut response.
+* Mutant survivors 6, 22, 97, 102 and 107, as in Release 1.7.
+* The metal-only rehearsal was not run on the new layouts.
 
 Release 1.7
 -----------

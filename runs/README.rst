@@ -295,3 +295,27 @@ are in the files named in the first column.
      - 0
      - 0
      - 6,592.2 / 6,660.5 (cells), 63,722 / 54,996 (die)
+   * - r28_apb_cut_setup, new netlist, both layouts, at 833 ps
+     - routed, flow timing; compact spread 40.0 ps and 762 hold cells
+     - +64.6 (base), +43.5 (compact) (flow)
+     - 0
+     - +11.1 (base), +11.0 (compact) (FF, flow)
+     - 0
+     - 0
+     - 6,598.7 / 6,648.2 (cells)
+   * - r28_apb_cut_setup, compact early leaves on smaller buffers (eaff5e0), not taken
+     - routed, flow timing; spread 37.0 ps, 850 hold cells
+     - +33.3 (flow)
+     - 0
+     - +11.1 (FF, flow)
+     - 0
+     - 0
+     - --
+   * - r28_apb_cut_setup (522197a), all four configurations
+     - sign-off SIGNOFF PASS at 833 and 943 ps (working build, --record)
+     - +64.4 / +174.4 ps (base), +43.3 / +153.4 (compact)
+     - 0
+     - +10.7 (base), +10.4 (compact) (FF)
+     - 0
+     - 0
+     - 6,598.7 / 6,648.2 (cells), 63,722 / 54,996 (die)
